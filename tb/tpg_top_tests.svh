@@ -1,0 +1,626 @@
+// Top-level testbench runs
+
+  // Crossing builders
+
+  function automatic crossing_t uniform_crossing(logic [6:0] code);
+    crossing_t crossing;
+    crossing = '0;
+    for (int slice = 0; slice < NumSlices; slice++) begin
+      for (int link = 0; link < NumLinks; link++) begin
+        crossing = with_link_word(crossing, slice, link, {4'd0, {4{code}}});
+      end
+    end
+    return crossing;
+  endfunction
+
+  function automatic crossing_t with_group(crossing_t crossing, int slice, int link,
+                                           int low, int high);
+    return with_link_word(crossing, slice, link,
+                          {4'd0, 7'(random_range(low, high)), 7'(random_range(low, high)),
+                           7'(random_range(low, high)), 7'(random_range(low, high))});
+  endfunction
+
+  function automatic logic [RingBits-1:0] uniform_ring(logic [7:0] id, logic [5:0] frac,
+                                                       logic [5:0] mask, logic clear);
+    config_t cfg;
+    cfg.module_id = id;
+    cfg.frac = {NumSlices{frac}};
+    cfg.mask = {NumSlices{mask}};
+    cfg.clear = {NumSlices{clear}};
+    return ring_from_registers(cfg, '0);
+  endfunction
+
+  // Configuration that the checked frames give an offered crossing, or -1
+  function automatic int change_of_offer(int offer);
+    if (epoch_skip < 0) return -1;
+    for (int index = 0; index < epoch_stepped; index++) begin
+      if (accepted_offer(index) == offer) return epoch_change[index];
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_first_in_force(int change, int offer, string what);
+    if (change_of_offer(offer) != change || change_of_offer(offer - 1) == change) begin
+      report_error($sformatf("bench: %s is not the first crossing with the new configuration",
+                             what));
+    end
+  endfunction
+
+  task automatic wait_codes_sent();
+    while (code_queue.size() > 0) @(negedge clk);
+    wait_traffic_idle();
+  endtask
+
+  // Update sampled by the next clk_ring edge, then rst_n or rst_ring_n in the given cycle after it
+  task automatic update_then(int delay, bit main);
+    ring_ready();
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    #1.0;
+    ring_update = 1'b0;
+    repeat (delay) @(negedge clk);
+    if (main) begin
+      main_reset(3);
+    end else begin
+      @(negedge clk);
+      ring_reset(2.0 * RingPeriod);
+    end
+  endtask
+
+  // Sustained rate and latency
+
+  task automatic test_workload();
+    real rate;
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    $display("workload: configuration written during full-rate traffic");
+    ring_write(random_ring());
+    wait_cycles(40);
+
+    measure_start = cycle + 1;
+    measure_end = measure_start + 2000;
+    $display("workload: measuring cycles %0d to %0d", measure_start, measure_end - 1);
+    wait_until_cycle(measure_end + 2 * MaxLatency);
+
+    rate = real'(measure_frames) * 1000.0 / real'(measure_end - measure_start);
+    $display("FIGURE crossings_per_kcycle %0d", int'(rate));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (rate < 300.0) report_error($sformatf("rate %0.1f crossings per 1000 cycles", rate));
+    if (latency_max > MaxLatency) report_error($sformatf("latency %0d cycles", latency_max));
+  endtask
+
+  // Every frame field at its largest, then small values
+
+  task automatic test_frame_fields();
+    crossing_t crossing;
+    start_up();
+    code_mode = CodesSmall;
+    start_traffic({3, 3, 4});
+    $display("frame_fields: module ID 255, frac 63 during small codes");
+    ring_write(uniform_ring(8'hFF, 6'd63, 6'd0, 1'b0));
+    wait_cycles(20);
+
+    $display("frame_fields: full-scale codes, all four slices misaligned");
+    for (int slice = 0; slice < NumSlices; slice++) begin
+      slip_links[slice][(slice + 1) % NumLinks] = 1'b1;
+    end
+    // long enough for the frame count to pass 255 with module ID 255
+    for (int index = 0; index < 180; index++) begin
+      code_queue.push_back(index % 3 == 0 ? uniform_crossing(7'h00) : uniform_crossing(7'h7F));
+    end
+    for (int index = 0; index < 24; index++) begin
+      crossing = '0;
+      for (int slice = 0; slice < NumSlices; slice++) begin
+        for (int link = 0; link < NumLinks; link++) begin
+          crossing = with_group(crossing, slice, link, 'h70, 'h7F);
+        end
+      end
+      code_queue.push_back(crossing);
+    end
+    wait_codes_sent();
+
+    $display("frame_fields: module ID 1, frac 1, single small cells");
+    slip_links = '0;
+    code_mode = CodesSmall;
+    ring_write(uniform_ring(8'h01, 6'd1, 6'd0, 1'b1));
+    wait_cycles(20);
+    for (int index = 0; index < 40; index++) begin
+      crossing = '0;
+      if (index % 2 == 1) begin
+        crossing = with_link_word(crossing, random_range(0, 3), random_range(0, 5),
+                                  {4'd0, 21'd0, 7'(random_range(1, 8))});
+      end
+      code_queue.push_back(crossing);
+    end
+    wait_codes_sent();
+  endtask
+
+  // Ring reset alone after odd and even updates, and in each cycle of a transfer
+
+  task automatic test_ring_reset();
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    $display("ring_reset: after one update");
+    ring_write(random_ring());
+    wait_cycles(30);
+    ring_reset(2.0 * RingPeriod);
+    wait_cycles(40);
+
+    $display("ring_reset: after two updates");
+    ring_write(random_ring());
+    wait_cycles(20);
+    ring_shift_in(84'(random_word()), 8);
+    ring_update_now();
+    wait_cycles(30);
+    ring_reset(2.0 * RingPeriod);
+    wait_cycles(40);
+
+    for (int delay = 0; delay <= 8; delay++) begin
+      $display("ring_reset: reset %0d cycles after an update", delay);
+      ring_shift_in(84'(fresh_module_id()), 8);
+      update_then(delay, 1'b0);
+      wait_cycles(30);
+    end
+  endtask
+
+  // Configuration updates at every phase of the beat pattern
+
+  function automatic int phase_of(realtime at);
+    int edge_index;
+    int last;
+    edge_index = cycle;
+    while (edge_index > 1 && edge_time[edge_index - 1] >= at) edge_index--;
+    last = -1;
+    foreach (offers[index]) begin
+      if (offers[index].cycle <= edge_index && offers[index].position >= 0) last = index;
+    end
+    if (last < 0) return -1;
+    return (3 * offers[last].position + edge_index - offers[last].cycle) % 10;
+  endfunction
+
+  task automatic test_config_phase();
+    bit seen[10];
+    int target;
+    int predicted;
+    int phase;
+    int edge_index;
+    int last;
+    realtime update_time;
+    logic [7:0] id;
+    logic [RingBits-1:0] value;
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    ring_write(random_ring());
+    wait_cycles(20);
+    for (int index = 0; index < 10; index++) seen[index] = 0;
+
+    for (int index = 0; index < 12; index++) begin
+      target = index % 10;
+      id = fresh_module_id();
+      ring_shift_in({random_word(), random_word(), 12'(random_word()), id}, 8);
+
+      // delay the beat pattern so that the update edge lands on the target phase
+      ring_ready();
+      update_time = $realtime + 1.5 * RingPeriod;
+      edge_index = cycle + int'($ceil((update_time - edge_time[cycle]) / period));
+      last = offers.size() - 1;
+      predicted = (3 * offers[last].position + edge_index - offers[last].cycle) % 10;
+      traffic_next += (predicted - target + 10) % 10;
+      ring_idle(1);
+      ring_update = 1'b1;
+      ring_idle(1);
+      wait_cycles(30);
+
+      phase = phase_of(last_update_time());
+      $display("config_phase: module ID %02h updated in pattern cycle %0d", id, phase);
+      if (phase >= 0) seen[phase] = 1;
+    end
+
+    for (int index = 0; index < 10; index++) begin
+      if (!seen[index]) report_error($sformatf("bench: no update in pattern cycle %0d", index));
+    end
+
+    // one shift between updates changes every field two clk_ring cycles apart
+    $display("config_phase: updates two clk_ring cycles apart");
+    for (int index = 0; index < 6; index++) begin
+      do value = {random_word(), random_word(), random_word()};
+      while (module_id_in_use({value[0], ring_model[83:77]}) ||
+             {value[0], ring_model[83:77]} == 8'd0);
+      ring_shift_in(value, 1);
+      ring_update_now();
+    end
+    wait_cycles(30);
+  endtask
+
+  // Tag alignment after rst_n, one slipped link, and a clear that meets a mismatch
+
+  task automatic test_alignment();
+    int slice;
+    int link;
+    int other_slice;
+    int other_link;
+    int clear_change;
+    int glitch_offer;
+    logic [RingBits-1:0] value;
+    config_t cfg;
+    start_up();
+    code_mode = CodesRandom;
+    tag_next = 4'(random_word());
+    start_traffic({3, 3, 4});
+    wait_cycles(random_range(40, 80));
+
+    $display("alignment: rst_n in mid-traffic at tag %0d", tag_next);
+    main_reset(3);
+    wait_cycles(60);
+    ring_capture_read(RingBits, '0);
+
+    slice = random_range(0, 3);
+    link = random_range(0, 5);
+    other_slice = (slice + random_range(1, 3)) % NumSlices;
+    other_link = random_range(0, 5);
+    $display("alignment: slice %0d link %0d slipped by one crossing", slice, link);
+    slip_links[slice][link] = 1'b1;
+    wait_cycles(40);
+    ring_capture_read(RingBits, '0);
+    slip_links = '0;
+    glitch_links[other_slice][other_link] = 1'b1;
+    wait_cycles(40);
+
+    // with link 0 behind, the count follows link 0 and links 1 to 5 differ
+    $display("alignment: slice %0d link 0 slipped across rst_n", other_slice);
+    slip_links[other_slice][0] = 1'b1;
+    wait_cycles(20);
+    main_reset(3);
+    wait_cycles(60);
+    ring_capture_read(RingBits, '0);
+    slip_links = '0;
+    main_reset(3);
+    wait_cycles(40);
+    slip_links[slice][link] = 1'b1;
+    wait_cycles(30);
+    slip_links = '0;
+    glitch_links[other_slice][other_link] = 1'b1;
+    wait_cycles(30);
+
+    $display("alignment: clear applied with a new misalignment on slice %0d link %0d", slice, link);
+    cfg = random_config();
+    cfg.clear = '1;
+    value = ring_from_registers(cfg, '0);
+    ring_shift_in(value, RingBits);
+    stop_traffic();
+    ring_update_now();
+    clear_change = changes.size() - 1;
+    wait_cycles(20);
+    glitch_links[slice][link] = 1'b1;
+    glitch_offer = offers.size();
+    start_traffic({3, 3, 4});
+    wait_cycles(60);
+    ring_capture_read(RingBits, '0);
+    wait_cycles(20);
+    expect_first_in_force(clear_change, glitch_offer, "the crossing with the mismatch");
+  endtask
+
+  // Worst legal beat schedule with both best groups in one slice
+
+  task automatic test_bank_wait();
+    crossing_t crossing;
+    int slice;
+    int pair;
+    int bank_latency;
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    ring_write(uniform_ring(fresh_module_id(), 6'(random_range(17, 63)), 6'd0, 1'b0));
+    wait_cycles(20);
+
+    $display("bank_wait: starts at -3, 0, 3, 9, 12, 15, 19 and repeated");
+    stop_traffic();
+    crossing = '0;
+    for (int index = 0; index < 120; index++) begin
+      slice = (index / 6) % NumSlices;
+      pair = index % 3;
+
+      // follow the peak with lower sums so that the fold reads a second word
+      crossing = '0;
+      if (index > 0) begin
+        crossing = with_group(crossing, ((index - 1) / 6) % NumSlices, 2 * ((index - 1) % 3),
+                              'h30, 'h5F);
+        crossing = with_group(crossing, ((index - 1) / 6) % NumSlices, 2 * ((index - 1) % 3) + 1,
+                              'h30, 'h5F);
+      end
+      crossing = with_group(crossing, slice, 2 * pair, 'h60, 'h7F);
+      crossing = with_group(crossing, slice, 2 * pair + 1, 'h60, 'h7F);
+      code_queue.push_back(crossing);
+    end
+    latency_max = 0;
+    start_traffic({3, 3, 6, 3, 3, 4});
+    wait_codes_sent();
+    code_mode = CodesZero;
+    wait_cycles(2 * MaxLatency);
+    bank_latency = latency_max;
+    $display("FIGURE bank_wait_latency_cycles %0d", bank_latency);
+  endtask
+
+  // Ties, zeros and single peaks
+
+  task automatic test_ties_zero();
+    crossing_t crossing;
+    start_up();
+    code_mode = CodesZero;
+    noise_enable = 1'b1;
+    start_traffic({3, 3, 4});
+    ring_write(uniform_ring(fresh_module_id(), 6'd40, 6'd0, 1'b0));
+    wait_cycles(20);
+
+    $display("ties_zero: all-zero crossings");
+    for (int index = 0; index < 12; index++) code_queue.push_back('0);
+
+    $display("ties_zero: equal sums in every group");
+    for (int index = 0; index < 24; index++) begin
+      code_queue.push_back(index % 2 == 0 ? crossing_t'('0) :
+                           uniform_crossing(7'(random_range(1, 127))));
+    end
+
+    // sums from 1024 to 1045 share one energy code
+    $display("ties_zero: equal energy codes from different sums");
+    for (int index = 0; index < 24; index++) begin
+      crossing = '0;
+      if (index % 2 == 1) begin
+        for (int slice = 0; slice < NumSlices; slice++) begin
+          for (int link = 0; link < NumLinks; link++) begin
+            crossing = with_link_word(crossing, slice, link,
+                                      {4'd0, 7'(random_range(0, 7)), 7'(random_range(0, 7)),
+                                       7'(random_range(0, 7)), 7'h40});
+          end
+        end
+      end
+      code_queue.push_back(crossing);
+    end
+
+    $display("ties_zero: single-group peaks");
+    for (int index = 0; index < 24; index++) begin
+      crossing = '0;
+      if (index % 2 == 1) begin
+        crossing = with_group(crossing, random_range(0, 3), random_range(0, 5), 1, 127);
+      end
+      code_queue.push_back(crossing);
+    end
+
+    $display("ties_zero: random crossings with stray beats and random spacing");
+    random_gaps = 1'b1;
+    for (int index = 0; index < 60; index++) code_queue.push_back(random_codes(CodesRandom));
+    wait_codes_sent();
+    noise_enable = 1'b0;
+
+    // the last crossing is reported only when the next one arrives
+    $display("ties_zero: one crossing after a pause of 300 cycles");
+    stop_traffic();
+    wait_cycles(300);
+    code_queue.push_back(random_codes(CodesRandom));
+    start_traffic({3, 3, 4});
+    wait_codes_sent();
+    random_gaps = 1'b0;
+  endtask
+
+  // Each reset alone, both together, from a random state and across transfers
+
+  // Crossings at the given cycles counted from edge 1 after a 3-cycle rst_n
+  task automatic main_reset_with_starts(int relative_starts[$]);
+    int release_edge;
+    int first;
+    stop_traffic();
+    @(negedge clk);
+    release_edge = cycle + 5;
+    first = offers.size();
+    traffic_starts = {};
+    foreach (relative_starts[index]) begin
+      traffic_starts.push_back(release_edge + relative_starts[index] - 1);
+    end
+    main_reset(3);
+    wait (traffic_starts.size() == 0);
+    wait_traffic_idle();
+    if (epoch_release != release_edge ||
+        offers[first].cycle - epoch_release + 1 != relative_starts[0]) begin
+      report_error("bench: crossings after rst_n not in the planned cycles");
+    end
+    start_traffic({3, 3, 4});
+  endtask
+
+  task automatic test_resets();
+    int glitch_offer;
+    int link;
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    ring_write(random_ring());
+    wait_cycles(30);
+
+    $display("resets: rst_n for 3 cycles, crossings from cycle 1, the one in cycle 11 dropped");
+    main_reset_with_starts({1, 4, 7, 11, 14, 17, 21, 24, 27});
+    wait_cycles(40);
+    $display("resets: rst_n for 3 cycles, the crossing in cycle 12 accepted");
+    main_reset_with_starts({2, 5, 8, 12, 15, 18, 22, 25});
+    wait_cycles(40);
+
+    $display("resets: rst_ring_n for 2 ring cycles, commands at the first three edges");
+    slip_links[2][4] = 1'b1;
+    wait_cycles(60);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    #(2.0 * RingPeriod);
+    rst_ring_n = 1'b1;
+    ring_capture = 1'b1;
+    ring_command(1, 1, 0, 0);
+    ring_command(1, 1, 0, 0);
+    slip_links = '0;
+    ring_write(random_ring());
+    wait_cycles(40);
+
+    $display("resets: rst_n during a ring write");
+    fork
+      ring_write(random_ring());
+      begin
+        wait_cycles(400);
+        main_reset(3);
+      end
+    join
+    wait_cycles(40);
+
+    $display("resets: both resets together");
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(2.0 * RingPeriod);
+    rst_ring_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(60);
+
+    $display("resets: from a random state");
+    ring_write(random_ring());
+    for (int index = 0; index < 3; index++) begin
+      slip_links[random_range(0, 3)][random_range(0, 5)] = 1'b1;
+      wait_cycles(random_range(20, 60));
+      @(negedge clk);
+      if (index != 1) rst_n = 1'b0;
+      if (index != 0) rst_ring_n = 1'b0;
+      #(2.0 * RingPeriod);
+      rst_ring_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      slip_links = '0;
+      wait_cycles(60);
+    end
+
+    for (int delay = 0; delay <= 7; delay++) begin
+      $display("resets: rst_n %0d cycles after an update", delay);
+      ring_shift_in(84'(fresh_module_id()), 8);
+      update_then(delay, 1'b1);
+      wait_cycles(40);
+    end
+
+    // flag 0 of slice 3 is ring bit 13, so 14 bits are enough to read it
+    for (int delay = 0; delay < 28; delay++) begin
+      if (delay % 7 == 0) begin
+        $display("resets: rst_n %0d to %0d cycles after a misaligned crossing", delay, delay + 6);
+      end
+      wait_cycles(12);
+      glitch_links[3][0] = 1'b1;
+      glitch_offer = offers.size();
+      wait_offer(glitch_offer);
+      wait_cycles(delay);
+      main_reset(3);
+      repeat (4) @(negedge clk_ring);
+      ring_capture_read(14, '0);
+    end
+
+    // rst_n clears the flags before every sixth mismatch, so each capture shows a new one
+    for (int delay = 0; delay < 28; delay++) begin
+      link = delay % NumLinks;
+      if (delay % 7 == 0) begin
+        $display("resets: rst_ring_n %0d to %0d cycles after a misaligned crossing", delay,
+                 delay + 6);
+      end
+      if (link == 0) main_reset(3);
+      wait_cycles(20);
+      glitch_links[3][link] = 1'b1;
+      glitch_offer = offers.size();
+      wait_offer(glitch_offer);
+      wait_cycles(delay);
+      ring_reset(2.0 * RingPeriod);
+      ring_capture_read(19, '0);
+    end
+  endtask
+
+  // Every ring bit written and read back, with status capture
+
+  task automatic test_ring_access();
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    $display("ring_access: write 84 bits");
+    ring_write(random_ring());
+    wait_cycles(20);
+    $display("ring_access: read them back while writing the next value");
+    ring_shift_in(random_ring(), RingBits);
+    ring_update_now();
+
+    $display("ring_access: capture with flags in three slices");
+    slip_links[0][5] = 1'b1;
+    slip_links[1][0] = 1'b1;
+    slip_links[2][3] = 1'b1;
+    wait_cycles(60);
+    ring_capture_read(RingBits, random_ring());
+    slip_links = '0;
+    ring_update_now();
+    wait_cycles(40);
+
+    $display("ring_access: capture after the clear bits applied");
+    ring_capture_read(RingBits, random_ring());
+    ring_update_now();
+    wait_cycles(30);
+
+    // capture wins over update and shift, update wins over shift
+    $display("ring_access: several commands in one cycle");
+    ring_shift_in(random_ring(), RingBits);
+    ring_ready();
+    ring_update = 1'b1;
+    ring_shift = 1'b1;
+    ring_in = 1'b1;
+    ring_command(1, 0, 0, 1);
+    ring_command(1, 1, 1, 1);
+    ring_command(0, 0, 1, 1);
+    ring_command(1, 1, 0, 0);
+    ring_idle(1);
+    ring_shift_in(random_ring(), RingBits);
+    ring_update_now();
+    wait_cycles(30);
+  endtask
+
+  // Fraction per crossing across a tag wrap, and changes in quick succession
+
+  task automatic test_frac_wrap();
+    config_t cfg;
+    int wrap_change;
+    int wrap_offer;
+    logic [RingBits-1:0] value;
+    start_up();
+    code_mode = CodesRandom;
+    start_traffic({3, 3, 4});
+    $display("frac_wrap: frac 0 up to tag 2");
+    ring_write(uniform_ring(fresh_module_id(), 6'd0, 6'd0, 1'b0));
+    ring_shift_in(uniform_ring(fresh_module_id(), 6'd32, 6'd0, 1'b0), RingBits);
+
+    $display("frac_wrap: frac 32 from tag 3");
+    while (link_tag(offers[offers.size() - 1].data, 0, 0) != 4'd2) @(negedge clk);
+    stop_traffic();
+    ring_update_now();
+    wrap_change = changes.size() - 1;
+    wait_cycles(20);
+    wrap_offer = offers.size();
+    start_traffic({3, 3, 4});
+    while (tag_next != 4'd6) @(negedge clk);
+    while (tag_next != 4'd4) @(negedge clk);
+    wait_cycles(40);
+    expect_first_in_force(wrap_change, wrap_offer, "the crossing with tag 3");
+
+    // After five shifts each frac field holds its old mask bits 4:0 and frac bit 5
+    $display("frac_wrap: frac 20, frac 32, then a ring reset");
+    cfg.module_id = fresh_module_id();
+    cfg.frac = {NumSlices{6'd20}};
+    cfg.mask = {NumSlices{6'b010000}};
+    cfg.clear = '0;
+    ring_write(ring_from_registers(cfg, '0));
+    value = '0;
+    do value[4:0] = 5'(random_word());
+    while (module_id_in_use({value[4:0], cfg.module_id[7:5]}) ||
+           {value[4:0], cfg.module_id[7:5]} == 8'd0);
+    ring_shift_in(value, 5);
+    ring_update_now();
+    ring_idle(2);
+    ring_reset(2.0 * RingPeriod);
+    wait_cycles(60);
+  endtask
