@@ -1,0 +1,151 @@
+# Tonale-TPG implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= tpg_slice
+THREADS ?= 4
+SDC_MODE ?= merged
+SDC ?= flow/sdc/$(LEVEL).sdc
+VIEWS_FROM ?= place
+MODES := func shift
+
+include flow/config.mk
+
+BUILD_DIR := build/$(LEVEL)
+export LEVEL THREADS SDC SDC_MODE BUILD_DIR PLATFORM_DIR
+
+YOSYS := TMPDIR=/tmp yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+RTL_FILES := python3 flow/rtl_files.py $(LEVEL)
+
+# Show a stage's own progress lines and every error, keep the rest in its log
+define progress
+tee $(BUILD_DIR)/logs/$(1).log | { grep --line-buffered -E '^($(LEVEL)|synth|stamp|Error|ERROR|\[ERROR)' || true; }
+endef
+
+# Values of the named variables, hashed with a stage's inputs
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+.PHONY: all synth floorplan pdn global_place place views ci-place check-place clean FORCE
+
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+global_place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(foreach mode,$(MODES),$(BUILD_DIR)/reports/place_$(mode).rpt)
+
+$(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/views:
+	mkdir -p $@
+
+# Slice views ahead of the top
+ifeq ($(LEVEL),tpg_top)
+SLICE_VIEWS := slice-views
+endif
+
+.PHONY: slice-views
+slice-views:
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc views
+
+# Synthesis
+SYNTH_SETTINGS := ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO DONT_USE LIB_SLOW BLACK_BOX_LIBS
+
+$(BUILD_DIR)/synth.sha1: $(SLICE_VIEWS) FORCE | $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@files=$$($(RTL_FILES)) && \
+	echo "$(call settings,$(SYNTH_SETTINGS))" | flow/stamp.sh $@ flow/synth.tcl flow/config.mk $(BLACK_BOX_LIBS) $$files
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha1
+	@echo "== $(LEVEL): synth"
+	@RTL_FILES="$$($(RTL_FILES))" $(YOSYS) -c flow/synth.tcl 2>&1 | $(call progress,synth)
+
+# Floorplan, with the slice's views at the top
+FLOORPLAN_SETTINGS_tpg_slice := DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y SRAM_CHANNEL SRAM_HALO
+FLOORPLAN_SETTINGS_tpg_top := SPINE_WIDTH STRIP_HEIGHT NORTH_GAP SLICE_HALO
+FLOORPLAN_SETTINGS := $(FLOORPLAN_SETTINGS_$(LEVEL)) TRACK_X TRACK_Y TIE_SEPARATION SDC_MODE
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl flow/common.tcl flow/config.mk \
+  $(PIN_FILE) $(SDC)
+ifeq ($(LEVEL),tpg_top)
+FLOORPLAN_INPUTS += $(SLICE_LEF) $(SLICE_LIB_SLOW)
+endif
+
+$(BUILD_DIR)/floorplan.sha1: $(BUILD_DIR)/synth.v FORCE
+	@echo "$(call settings,$(FLOORPLAN_SETTINGS))" | flow/stamp.sh $@ $(FLOORPLAN_INPUTS)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sha1
+	@echo "== $(LEVEL): floorplan"
+	@$(OPENROAD) flow/floorplan.tcl 2>&1 | $(call progress,floorplan)
+
+# Power grid
+PDN_SETTINGS_tpg_top := TM2_WIDTH TM2_SPACING TM2_PITCH TM2_OFFSET
+PDN_SETTINGS := $(PDN_SETTINGS_$(LEVEL))
+
+$(BUILD_DIR)/pdn.sha1: $(BUILD_DIR)/floorplan.odb FORCE
+	@echo "$(call settings,$(PDN_SETTINGS))" | flow/stamp.sh $@ $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl flow/config.mk
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sha1
+	@echo "== $(LEVEL): pdn"
+	@$(OPENROAD) flow/pdn.tcl 2>&1 | $(call progress,pdn)
+
+# Global placement
+PLACE_SETTINGS := PLACE_DENSITY SETUP_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+
+$(BUILD_DIR)/global_place.sha1: $(BUILD_DIR)/pdn.odb FORCE
+	@echo "$(call settings,$(PLACE_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/common.tcl flow/config.mk $(SDC)
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.sha1
+	@echo "== $(LEVEL): global_place"
+	@$(OPENROAD) flow/global_place.tcl 2>&1 | $(call progress,global_place)
+
+# Repair, detailed placement and timing repair
+$(BUILD_DIR)/place.sha1: $(BUILD_DIR)/global_place.odb FORCE
+	@echo "$(call settings,$(PLACE_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/global_place.odb flow/place.tcl flow/common.tcl flow/config.mk $(SDC)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sha1
+	@echo "== $(LEVEL): place"
+	@$(OPENROAD) flow/place.tcl 2>&1 | $(call progress,place)
+
+# Timing of the placed design in each mode, one session a mode
+$(BUILD_DIR)/reports/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl
+	@echo "== $(LEVEL): place timing, $* mode"
+	@STAGE=place SDC_MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | $(call progress,report_place_$*)
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
+	@echo "== $(LEVEL): layout picture"
+	@STAGE=place python3 flow/image.py 2>&1 | $(call progress,image)
+
+# Slice views for the top, one session a corner
+VIEWS_DIR := build/tpg_slice/views
+VIEWS := $(VIEWS_DIR)/tpg_slice.lef $(VIEWS_DIR)/tpg_slice_slow.lib \
+  $(VIEWS_DIR)/tpg_slice_typ.lib $(VIEWS_DIR)/tpg_slice_fast.lib
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/views.sha1: build/tpg_slice/$(VIEWS_FROM).odb FORCE | $(VIEWS_DIR)
+	@test "$(LEVEL)" = tpg_slice || { echo "views: run with LEVEL=tpg_slice" >&2; exit 1; }
+	@echo "VIEWS_FROM=$(VIEWS_FROM) SDC_MODE=$(SDC_MODE)" | flow/stamp.sh $@ \
+	  build/tpg_slice/$(VIEWS_FROM).odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC)
+
+$(VIEWS_DIR)/tpg_slice.lef: $(VIEWS_DIR)/views.sha1
+	@echo "== tpg_slice: abstract"
+	@CORNER=lef STAGE=$(VIEWS_FROM) $(OPENROAD) flow/views.tcl 2>&1 | $(call progress,views_lef)
+
+$(VIEWS_DIR)/tpg_slice_%.lib: $(VIEWS_DIR)/views.sha1
+	@echo "== tpg_slice: timing model, $* corner"
+	@CORNER=$* STAGE=$(VIEWS_FROM) $(OPENROAD) flow/views.tcl 2>&1 | $(call progress,views_$*)
+
+# Slice through global placement, with the placement and constraint checks
+ci-place:
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-place
+
+check-place: $(BUILD_DIR)/global_place.odb
+	@echo "== $(LEVEL): placement checks"
+	@scripts/check_place.sh $(BUILD_DIR)/global_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)

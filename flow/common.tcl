@@ -1,0 +1,125 @@
+# Shared stage setup
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+puts "$level: [thread_count] threads"
+
+# Read technology, cells and macros
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  if {$::level eq "tpg_top"} {
+    read_lef $::env(SLICE_LEF)
+  }
+}
+
+# Read the Liberty of one corner
+proc read_timing {corner} {
+  set name [string toupper $corner]
+  foreach lib $::env(LIB_$name) {
+    read_liberty $lib
+  }
+  if {$::level eq "tpg_top"} {
+    read_liberty $::env(SLICE_LIB_$name)
+  }
+}
+
+# Read the constraints of the mode and the wire model
+proc read_constraints {} {
+  puts "$::level: constraints $::env(SDC), mode $::env(SDC_MODE)"
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Open a checkpoint of this level at the slow corner
+proc open_stage {name} {
+  read_timing slow
+  read_db $::build/$name.odb
+  read_constraints
+  set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.3
+}
+
+# Write a checkpoint so that a failed stage leaves none
+proc save_stage {name} {
+  write_db $::build/$name.odb.tmp
+  file rename -force $::build/$name.odb.tmp $::build/$name.odb
+  puts "$::level: wrote $::build/$name.odb"
+}
+
+# Print the run time of a step
+proc elapsed {start what} {
+  puts [format "%s: %s took %d s" $::level $what [expr {[clock seconds] - $start}]]
+}
+
+# Count cells and area, macros apart, over the core
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+  set scale [expr {[$block getDbUnitsPerMicron] ** 2 / 1e6}]
+  set cell_area [expr {$cell_area / $scale}]
+  set macro_area [expr {$macro_area / $scale}]
+  set core_area [expr {$core_area / $scale}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  return [list cells $cells cell_area_um2 [format %.0f $cell_area] \
+    macro_area_um2 [format %.0f $macro_area] core_area_um2 [format %.0f $core_area] \
+    utilization_pct [format %.1f $utilization]]
+}
+
+# Report slack, area and the worst paths of the stage
+proc report_stage {name} {
+  set file $::build/reports/$name.rpt
+  set figures [area_figures]
+  lappend figures wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set handle [open $file w]
+  dict for {key value} $figures {
+    puts "$::level: $name $key $value"
+    puts $handle "$key $value"
+  }
+  close $handle
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout slew cap} -digits 3 >> $file
+}
+
+# List the worst endpoints with their start and logic depth
+proc report_worst_paths {file count} {
+  set handle [open $file w]
+  puts $handle [format "%8s %6s  %s -> %s" slack depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
+      }
+    }
+    set start_pin [get_property $path_end startpoint]
+    set end_pin [get_property $path_end endpoint]
+    set depth [expr {[llength $cells] - ([get_property $start_pin is_port] ? 0 : 1) - ([get_property $end_pin is_port] ? 0 : 1)}]
+    puts $handle [format "%8.3f %6d  %s -> %s" [get_property $path_end slack] $depth \
+      [get_full_name $start_pin] [get_full_name $end_pin]]
+  }
+  close $handle
+  puts "$::level: worst paths in $file"
+}

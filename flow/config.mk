@@ -1,0 +1,83 @@
+# Flow settings
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_NAME := RM_IHPSG13_1P_64x64_c2_bm_bist
+export SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+
+# Liberty by corner, cells first. The SRAM views come from the PDK, because
+# the flow platform's copies give the read data's max_capacitance in farads.
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_LIB_DIR)/$(SRAM_NAME)_slow_1p08V_125C.lib
+export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(SRAM_LIB_DIR)/$(SRAM_NAME)_typ_1p20V_25C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(SRAM_LIB_DIR)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Synthesis
+export ABC_DELAY_PS := 6000
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+export TIE_HI := sg13g2_tiehi L_HI
+export TIE_LO := sg13g2_tielo L_LO
+export FLOP_CELL := sg13g2_dfrbpq_1
+export SCAN_FLOP_CELL := sg13g2_sdfrbpq_1
+export LOCKUP_CELL := sg13g2_dllrq_1
+
+# Cells that synthesis and repair leave alone: antenna, fill, decap, keeper,
+# clock gates (instantiated by hand), tristates, latches and every flop but
+# the one that scan replacement knows
+export DONT_USE := sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold \
+                   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_ebufn_* sg13g2_einvn_* \
+                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                   sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
+                   sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 \
+                   sg13g2_dlygate4sd*
+
+# Floorplan, common to both levels
+export SITE := CoreSite
+export TRACK_X := 0.48
+export TRACK_Y := 0.42
+export TIE_SEPARATION := 10
+
+# Placement and repair
+export SETUP_MARGIN := 0.0
+export TNS_END_PERCENT := 100
+
+# Slice
+ifeq ($(LEVEL),tpg_slice)
+export DIE_WIDTH := 1308.00
+export DIE_HEIGHT := 657.72
+export CORE_MARGIN_X := 4.80
+export CORE_MARGIN_Y := 3.78
+export PIN_FILE := flow/tpg_slice.pins
+export SRAM_CHANNEL := 41.48
+export SRAM_HALO := 4.8
+export PLACE_DENSITY := 0.62
+export MAX_ROUTING_LAYER := Metal5
+export BLACK_BOX_LIBS :=
+endif
+
+# Top
+ifeq ($(LEVEL),tpg_top)
+export SLICE_NAME := tpg_slice
+export SLICE_LEF := build/tpg_slice/views/tpg_slice.lef
+export SLICE_LIB_SLOW := build/tpg_slice/views/tpg_slice_slow.lib
+export SLICE_LIB_TYP := build/tpg_slice/views/tpg_slice_typ.lib
+export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
+export SPINE_WIDTH := 200.16
+export STRIP_HEIGHT := 132.30
+export NORTH_GAP := 39.84
+export SLICE_HALO := 4.8
+export PLACE_DENSITY := 0.80
+export TM2_WIDTH := 4.0
+export TM2_SPACING := 21.2
+export TM2_PITCH := 50.4
+export TM2_OFFSET := 10.0
+export PIN_FILE := flow/tpg_top.pins
+export MAX_ROUTING_LAYER := TopMetal1
+export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
+endif
