@@ -2,6 +2,7 @@
 
 module tpg_lockup_latch (
   input  wire clk,
+  input  wire rst_n,
   input  wire d,
   output wire q
 );
@@ -10,7 +11,7 @@ module tpg_lockup_latch (
   sg13g2_dllrq_1 u_cell (
     .D(d),
     .GATE_N(clk),
-    .RESET_B(1'b1),
+    .RESET_B(rst_n),
     .Q(q)
   );
 

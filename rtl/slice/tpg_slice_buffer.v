@@ -127,6 +127,7 @@ module tpg_slice_buffer (
 
       tpg_clock_gate u_this_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(this_fresh),
         .scan_en(scan_en),
         .gated_clk(this_hold_clk)
@@ -134,6 +135,7 @@ module tpg_slice_buffer (
 
       tpg_clock_gate u_next_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(next_fresh),
         .scan_en(scan_en),
         .gated_clk(next_hold_clk)
@@ -269,6 +271,7 @@ module tpg_slice_buffer (
       // (the stored parity is not checked)
       tpg_clock_gate u_word_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(reading),
         .scan_en(scan_en),
         .gated_clk(word_clk)

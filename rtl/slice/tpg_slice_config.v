@@ -24,6 +24,7 @@ module tpg_slice_config (
 
   tpg_clock_gate u_staging_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(cfg_copy),
     .scan_en(scan_en),
     .gated_clk(staging_clk)
@@ -48,6 +49,7 @@ module tpg_slice_config (
 
   tpg_clock_gate u_in_use_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(apply),
     .scan_en(scan_en),
     .gated_clk(in_use_clk)

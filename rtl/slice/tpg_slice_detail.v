@@ -23,6 +23,7 @@ module tpg_slice_detail (
 
   tpg_clock_gate u_fold_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(fold_valid),
     .scan_en(scan_en),
     .gated_clk(fold_clk)
@@ -30,6 +31,7 @@ module tpg_slice_detail (
 
   tpg_clock_gate u_encode_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(encode_valid),
     .scan_en(scan_en),
     .gated_clk(encode_clk)

@@ -43,6 +43,7 @@ module tpg_slice_energy #(
     for (beat = 0; beat < 3; beat = beat + 1) begin : gate
       tpg_clock_gate u_history_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(phase[beat]),
         .scan_en(scan_en),
         .gated_clk(history_clk[beat])
@@ -50,6 +51,7 @@ module tpg_slice_energy #(
 
       tpg_clock_gate u_energy_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(phase[beat+2]),
         .scan_en(scan_en),
         .gated_clk(energy_clk[beat])
@@ -109,6 +111,7 @@ module tpg_slice_energy #(
 
       tpg_clock_gate u_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(enable),
         .scan_en(scan_en),
         .gated_clk(unit_clk)

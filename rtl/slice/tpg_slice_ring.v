@@ -41,6 +41,7 @@ module tpg_slice_ring (
 
   tpg_lockup_latch u_out_latch (
     .clk(clk_ring),
+    .rst_n(rst_n),
     .d(stages[0]),
     .q(ring_out)
   );

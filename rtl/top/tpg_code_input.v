@@ -26,6 +26,7 @@ module tpg_code_input (
   // Register the bus at the south edge
   tpg_clock_gate u_edge_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(code_valid),
     .scan_en(scan_en),
     .gated_clk(edge_clk)
@@ -57,6 +58,7 @@ module tpg_code_input (
   // Drive the slices with accepted crossings only
   tpg_clock_gate u_slice_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(slice_beat_next),
     .scan_en(scan_en),
     .gated_clk(slice_clk)

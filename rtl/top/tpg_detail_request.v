@@ -120,6 +120,7 @@ module tpg_detail_request (
       // Register the return where it arrives
       tpg_clock_gate u_return_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(det_ret_valid[s]),
         .scan_en(scan_en),
         .gated_clk(return_clk)
@@ -158,6 +159,7 @@ module tpg_detail_request (
 
       tpg_clock_gate u_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(enable),
         .scan_en(scan_en),
         .gated_clk(gated_clk)

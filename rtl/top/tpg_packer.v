@@ -79,6 +79,7 @@ module tpg_packer (
 
       tpg_clock_gate u_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(result_valid && (queue_write == e)),
         .scan_en(scan_en),
         .gated_clk(gated_clk)
@@ -156,6 +157,7 @@ module tpg_packer (
 
   tpg_clock_gate u_frame_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(load_beat0 || frame_first || frame_second),
     .scan_en(scan_en),
     .gated_clk(frame_clk)

@@ -50,6 +50,7 @@ module tpg_sorter (
 
       tpg_clock_gate u_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(grp_valid[s]),
         .scan_en(scan_en),
         .gated_clk(gated_clk)
@@ -71,6 +72,7 @@ module tpg_sorter (
   // The second stage loads once per crossing and holds its energies for the select stage.
   tpg_clock_gate u_return_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(arrival_valid),
     .scan_en(scan_en),
     .gated_clk(return_clk)
@@ -121,6 +123,7 @@ module tpg_sorter (
 
   tpg_clock_gate u_compare_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(return_valid),
     .scan_en(scan_en),
     .gated_clk(compare_clk)
@@ -160,6 +163,7 @@ module tpg_sorter (
 
   tpg_clock_gate u_rank_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(compare_valid),
     .scan_en(scan_en),
     .gated_clk(rank_clk)
@@ -192,6 +196,7 @@ module tpg_sorter (
 
   tpg_clock_gate u_result_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(rank_valid),
     .scan_en(scan_en),
     .gated_clk(result_clk)

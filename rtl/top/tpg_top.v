@@ -96,6 +96,7 @@ module tpg_top (
 
   tpg_lockup_latch u_ring_lockup (
     .clk(clk_ring),
+    .rst_n(ring_rst_sync_n),
     .d(segment_out),
     .q(ring_chain[0])
   );
