@@ -23,7 +23,7 @@ module tpg_packer (
   localparam PACK_WAIT = 12;
 
   reg  [7:0]           module_id_in_force;
-  reg  [63:0]          module_id_table;
+  wire [63:0]          module_id_table;
   reg  [2:0]           table_write;
   reg  [2:0]           table_read;
   wire [7:0]           crossing_module_id;
@@ -54,13 +54,28 @@ module tpg_packer (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      module_id_table <= 64'd0;
       table_write <= 3'd0;
     end else if (crossing_first) begin
-      module_id_table[8*table_write +: 8] <= crossing_module_id;
       table_write <= table_write + 3'd1;
     end
   end
+
+  // Write each entry under its own decoded enable
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : id_entry
+      reg [7:0] id;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          id <= 8'd0;
+        end else if (crossing_first && table_write == e) begin
+          id <= crossing_module_id;
+        end
+      end
+
+      assign module_id_table[8*e +: 8] = id;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
