@@ -23,15 +23,19 @@ module tpg_slice_buffer (
 
   genvar  bank;
   genvar  entry;
-  integer index;
-  integer candidate;
+  integer byte_index;
+  integer want_bank;
+  integer want_entry;
+  integer serve_bank;
+  integer serve_entry;
+  integer issue_index;
 
   // store each beat with even parity per byte
   reg  [63:0] write_word;
 
   always @* begin
-    for (index = 0; index < 8; index = index + 1)
-      write_word[8*index +: 8] = {^beat_codes[7*index +: 7], beat_codes[7*index +: 7]};
+    for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+      write_word[8*byte_index +: 8] = {^beat_codes[7*byte_index +: 7], beat_codes[7*byte_index +: 7]};
   end
 
   wire       writing = |beat;
@@ -177,11 +181,11 @@ module tpg_slice_buffer (
 
   always @* begin
     bank_id = 2'd0;
-    for (index = 0; index < 4; index = index + 1) begin
-      bank_id = index[1:0];
-      for (candidate = 0; candidate < ENTRIES; candidate = candidate + 1) begin
-        want_this[ENTRIES*index + candidate] = pend_this[candidate] && entry_tag[4*candidate +: 2] == bank_id;
-        want_next[ENTRIES*index + candidate] = pend_next[candidate] && entry_tag[4*candidate +: 2] + 2'd1 == bank_id;
+    for (want_bank = 0; want_bank < 4; want_bank = want_bank + 1) begin
+      bank_id = want_bank[1:0];
+      for (want_entry = 0; want_entry < ENTRIES; want_entry = want_entry + 1) begin
+        want_this[ENTRIES*want_bank + want_entry] = pend_this[want_entry] && entry_tag[4*want_entry +: 2] == bank_id;
+        want_next[ENTRIES*want_bank + want_entry] = pend_next[want_entry] && entry_tag[4*want_entry +: 2] + 2'd1 == bank_id;
       end
     end
   end
@@ -202,17 +206,17 @@ module tpg_slice_buffer (
     bank_want = {ENTRIES{1'b0}};
     bank_want_this = {ENTRIES{1'b0}};
     entry_id = 3'd0;
-    for (index = 0; index < 4; index = index + 1) begin
-      bank_want = want_this[ENTRIES*index +: ENTRIES] | want_next[ENTRIES*index +: ENTRIES];
-      bank_want_this = want_this[ENTRIES*index +: ENTRIES];
+    for (serve_bank = 0; serve_bank < 4; serve_bank = serve_bank + 1) begin
+      bank_want = want_this[ENTRIES*serve_bank +: ENTRIES] | want_next[ENTRIES*serve_bank +: ENTRIES];
+      bank_want_this = want_this[ENTRIES*serve_bank +: ENTRIES];
       // wrapped entries first, so the oldest entry from the head is taken last
       for (pass = 0; pass < 2; pass = pass + 1) begin
-        for (candidate = ENTRIES - 1; candidate >= 0; candidate = candidate - 1) begin
-          entry_id = candidate[2:0];
-          if (bank_want[candidate] && (entry_id >= read_ptr) == (pass == 1)) begin
-            bank_read[index] = ~bank_written[index];
-            bank_entry[3*index +: 3] = entry_id;
-            bank_this[index] = bank_want_this[candidate];
+        for (serve_entry = ENTRIES - 1; serve_entry >= 0; serve_entry = serve_entry - 1) begin
+          entry_id = serve_entry[2:0];
+          if (bank_want[serve_entry] && (entry_id >= read_ptr) == (pass == 1)) begin
+            bank_read[serve_bank] = ~bank_written[serve_bank];
+            bank_entry[3*serve_bank +: 3] = entry_id;
+            bank_this[serve_bank] = bank_want_this[serve_entry];
           end
         end
       end
@@ -220,15 +224,15 @@ module tpg_slice_buffer (
   end
 
   always @* begin
-    for (index = 0; index < ENTRIES; index = index + 1) begin
-      issue_this[index] = 1'b0;
-      issue_next[index] = 1'b0;
+    for (issue_index = 0; issue_index < ENTRIES; issue_index = issue_index + 1) begin
+      issue_this[issue_index] = 1'b0;
+      issue_next[issue_index] = 1'b0;
     end
-    for (index = 0; index < 4; index = index + 1) begin
-      if (bank_read[index] && bank_this[index])
-        issue_this[bank_entry[3*index +: 3]] = 1'b1;
-      if (bank_read[index] && !bank_this[index])
-        issue_next[bank_entry[3*index +: 3]] = 1'b1;
+    for (issue_index = 0; issue_index < 4; issue_index = issue_index + 1) begin
+      if (bank_read[issue_index] && bank_this[issue_index])
+        issue_this[bank_entry[3*issue_index +: 3]] = 1'b1;
+      if (bank_read[issue_index] && !bank_this[issue_index])
+        issue_next[bank_entry[3*issue_index +: 3]] = 1'b1;
     end
   end
 
