@@ -30,6 +30,7 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: all synth floorplan pdn global_place place views ci-place check-place clean FORCE
+.PHONY: cts route final gds all-levels
 
 all: place
 
@@ -38,6 +39,10 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(foreach mode,$(MODES),$(BUILD_DIR)/reports/place_$(mode).rpt)
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/views:
 	mkdir -p $@
@@ -119,6 +124,64 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	@echo "== $(LEVEL): layout picture"
 	@STAGE=place python3 flow/image.py 2>&1 | $(call progress,image)
 
+# Stages after placement read both corners, and the top reads the slice's views of both
+BACKEND_INPUTS := flow/corners.tcl flow/common.tcl flow/config.mk $(SDC)
+ifeq ($(LEVEL),tpg_top)
+BACKEND_INPUTS += $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+endif
+
+# Clock tree, then setup and hold repair with the clocks propagated
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+  SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+
+$(BUILD_DIR)/cts.sha1: $(BUILD_DIR)/place.odb FORCE
+	@echo "$(call settings,$(CTS_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/place.odb flow/cts.tcl $(BACKEND_INPUTS)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha1
+	@echo "== $(LEVEL): cts"
+	@$(OPENROAD) flow/cts.tcl 2>&1 | $(call progress,cts)
+
+# Global route, repair, antennas and detailed route
+ROUTE_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_CELL ANTENNA_ITERATIONS \
+  ANTENNA_MARGIN DRT_END_ITERATION SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+
+$(BUILD_DIR)/route.sha1: $(BUILD_DIR)/cts.odb FORCE
+	@echo "$(call settings,$(ROUTE_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/cts.odb flow/route.tcl $(BACKEND_INPUTS)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
+	@echo "== $(LEVEL): route"
+	@$(OPENROAD) flow/route.tcl 2>&1 | $(call progress,route)
+
+# Fill, final database, netlist and DEF, and extracted timing
+$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/route.odb FORCE
+	@echo "$(call settings,FILL_CELLS SDC_MODE)" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/route.odb flow/finish.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha1
+	@echo "== $(LEVEL): final"
+	@$(OPENROAD) flow/finish.tcl 2>&1 | $(call progress,final)
+
+# Stream-out from the final DEF and the cells' layouts
+GDS_INPUTS := $(BUILD_DIR)/final.odb flow/gds.py flow/config.mk $(CELL_GDS) $(SRAM_GDS) $(MAP_FILE)
+ifeq ($(LEVEL),tpg_top)
+GDS_INPUTS += $(SLICE_GDS) $(SLICE_LEF)
+endif
+
+$(BUILD_DIR)/gds.sha1: $(BUILD_DIR)/final.odb FORCE
+	@echo "" | flow/stamp.sh $@ $(GDS_INPUTS)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sha1
+	@echo "== $(LEVEL): gds"
+	@python3 flow/gds.py 2>&1 | $(call progress,gds)
+
+# Slice to GDS, its views from the final database, then the top to GDS
+all-levels:
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc VIEWS_FROM=final views
+	@$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc VIEWS_FROM=final gds
+
 # Slice views for the top, one session a corner
 VIEWS_DIR := build/tpg_slice/views
 VIEWS := $(VIEWS_DIR)/tpg_slice.lef $(VIEWS_DIR)/tpg_slice_slow.lib \
@@ -129,7 +192,7 @@ views: $(VIEWS)
 $(VIEWS_DIR)/views.sha1: build/tpg_slice/$(VIEWS_FROM).odb FORCE | $(VIEWS_DIR)
 	@test "$(LEVEL)" = tpg_slice || { echo "views: run with LEVEL=tpg_slice" >&2; exit 1; }
 	@echo "VIEWS_FROM=$(VIEWS_FROM) SDC_MODE=$(SDC_MODE)" | flow/stamp.sh $@ \
-	  build/tpg_slice/$(VIEWS_FROM).odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC)
+	  build/tpg_slice/$(VIEWS_FROM).odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC) $(RCX_RULES)
 
 $(VIEWS_DIR)/tpg_slice.lef: $(VIEWS_DIR)/views.sha1
 	@echo "== tpg_slice: abstract"
@@ -147,5 +210,47 @@ check-place: $(BUILD_DIR)/global_place.odb
 	@echo "== $(LEVEL): placement checks"
 	@scripts/check_place.sh $(BUILD_DIR)/global_place.odb
 
+# Floorplan and scan targets, and a faulty copy that they must reject
+.PHONY: check-targets check-targets-fault
+check-targets: $(BUILD_DIR)/global_place.odb
+	@echo "== $(LEVEL): floorplan and scan targets"
+	@scripts/check_targets.sh $(BUILD_DIR)/global_place.odb
+
+check-targets-fault: $(BUILD_DIR)/global_place.odb
+	@echo "== $(LEVEL): target check on a faulty copy"
+	@CHECK_ODB=$(BUILD_DIR)/global_place.odb FAULT_ODB=$(BUILD_DIR)/fault_targets.odb \
+	  $(OPENROAD) scripts/check_targets_fault.tcl > $(BUILD_DIR)/logs/check_targets_fault.log 2>&1
+	@scripts/check_targets.sh $(BUILD_DIR)/fault_targets.odb > $(BUILD_DIR)/logs/check_targets_fault.txt || true
+	@if grep 'FAIL.*orientation R0' $(BUILD_DIR)/logs/check_targets_fault.txt; then \
+	  echo "check_targets: the faulty copy is rejected"; \
+	else \
+	  echo "check_targets: FAIL the faulty copy passed"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Testbench targets
+include tb/bench.mk
+
+# Continuous integration: function, placement of the slice, early sign-off
+CI_OUT := build/ci
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-place
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-targets check-targets-fault
+	@$(MAKE) --no-print-directory ci-early
+	@echo "ci: all checks passed"
+
+ci-function:
+	@echo "== ci: lock, design, bench and mutants of tpg_top"
+	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/tpg_top_function
+
+ci-early:
+	@echo "== ci: early sign-off of tpg_slice on its global placement"
+	signoff run signoff/tpg_slice.toml --early build/tpg_slice/global_place.odb -j $(THREADS) --out $(CI_OUT)/tpg_slice_early
+	@echo "== ci: tpg_top synthesis with the slice's views"
+	@$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc synth
+	@echo "== ci: early sign-off of tpg_top on its netlist"
+	signoff run signoff/tpg_top.toml --early build/tpg_top/synth.v -j $(THREADS) --out $(CI_OUT)/tpg_top_early
+

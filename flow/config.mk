@@ -47,6 +47,31 @@ export TIE_SEPARATION := 10
 export SETUP_MARGIN := 0.0
 export TNS_END_PERCENT := 100
 
+# Clock tree and hold repair
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUF_DISTANCE := 100
+export HOLD_MARGIN := 0.05
+
+# Routing, with less room on the crowded lower layers
+export GRT_ADJUST_METAL2 := 0.65
+export GRT_ADJUST_METAL3 := 0.5
+export GRT_ADJUST_UPPER := 0.15
+export CHANNEL_BUFFER := sg13g2_buf_4
+export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_ITERATIONS := 5
+export ANTENNA_MARGIN := 30
+export DRT_END_ITERATION := 64
+
+# Fill, extraction and stream-out
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_NAME).gds
+export MAP_FILE := $(PLATFORM_DIR)/sg13g2.map
+
 # Slice
 ifeq ($(LEVEL),tpg_slice)
 export DIE_WIDTH := 1308.00
@@ -68,8 +93,9 @@ export SLICE_LEF := build/tpg_slice/views/tpg_slice.lef
 export SLICE_LIB_SLOW := build/tpg_slice/views/tpg_slice_slow.lib
 export SLICE_LIB_TYP := build/tpg_slice/views/tpg_slice_typ.lib
 export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
+export SLICE_GDS := build/tpg_slice/final.gds
 export SPINE_WIDTH := 200.16
-export STRIP_HEIGHT := 132.30
+export STRIP_HEIGHT := 241.92
 export NORTH_GAP := 39.84
 export SLICE_HALO := 4.8
 export PLACE_DENSITY := 0.80

@@ -42,8 +42,8 @@ if {$sdc_mode eq "func"} {
   # Hold scan_en high in shift, so every flop and clock gate shifts
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Hold test_mode low in the flow, and leave scan_en free so that repair also sees the shift paths
-  set_case_analysis 0 [get_ports test_mode]
+  # Leave test_mode and scan_en free in the flow, so that repair also sees the
+  # shift paths and the reset bypass, whose bound is one clk period in every mode
 }
 
 # Drivers and loads

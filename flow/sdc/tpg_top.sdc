@@ -42,8 +42,8 @@ if {$sdc_mode eq "func"} {
   # Hold scan_en high in shift, so every flop and clock gate shifts
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Hold test_mode low in the flow, and leave scan_en free so that repair also sees the shift paths
-  set_case_analysis 0 [get_ports test_mode]
+  # Leave test_mode and scan_en free in the flow, so that repair also sees the
+  # shift paths and the reset bypass, whose bound is one clk period in every mode
 }
 
 # Drivers and loads
@@ -94,6 +94,13 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[4]}]
 # Scan enable
 set_input_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_en]
+if {$sdc_mode eq "merged"} {
+  # Cut scan_en to the ring registers and slices in the flow's merged mode only.
+  # It is static in function, and shift mode times it against both clocks at
+  # 25 MHz, whereas here the 7.485 ns and 100 ns clocks share no period.
+  set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
+  set_false_path -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
+}
 
 # Crossings from clk_ring into clk
 # Bound each crossing by one clk period and cut its hold check. The update
@@ -109,6 +116,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 # partition, which test_mode bypasses in shift.
 set_max_delay 7.485 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+# Bound the slices' reset pins as endpoints, since their timing views hold
+# no check on them: each slice synchronizes both resets itself.
+set_max_delay 7.485 -ignore_clock_latency -to [get_pins {u_slice*/rst_n u_slice*/rst_ring_n}]
 
 # Scan hops outside shift
 if {$sdc_mode ne "shift"} {
