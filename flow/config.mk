@@ -57,7 +57,7 @@ export HOLD_MARGIN := 0.05
 
 # Routing, with less room on the crowded lower layers
 export GRT_ADJUST_METAL2 := 0.65
-export GRT_ADJUST_METAL3 := 0.5
+export GRT_ADJUST_METAL3 := 0.4
 export GRT_ADJUST_UPPER := 0.15
 export CHANNEL_BUFFER := sg13g2_buf_4
 export ANTENNA_CELL := sg13g2_antennanp
@@ -96,6 +96,7 @@ export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
 export SLICE_GDS := build/tpg_slice/final.gds
 export SPINE_WIDTH := 200.16
 export STRIP_HEIGHT := 241.92
+export STRIP_WINDOW := 1600.32
 export NORTH_GAP := 39.84
 export SLICE_HALO := 4.8
 export PLACE_DENSITY := 0.80

@@ -229,6 +229,19 @@ if {$level eq "tpg_top"} {
   }
 }
 
+# Keep the global placer near the junction of strip and spine, where the
+# four slice buses, the spine and the sorter meet
+if {$level eq "tpg_top"} {
+  set window $::env(STRIP_WINDOW)
+  set west_edge [expr {($die_width - $window) / 2}]
+  set east_edge [expr {($die_width + $window) / 2}]
+  create_blockage -region [list 0 $slice_height $west_edge $north_y] -soft
+  create_blockage -region [list $east_edge $slice_height $die_width $north_y] -soft
+  create_blockage -region [list 0 $north_y [expr {$die_width / 2 - $gap / 2 - $slice_width}] $die_height] -soft
+  create_blockage -region [list [expr {$die_width / 2 + $gap / 2 + $slice_width}] $north_y $die_width $die_height] -soft
+  puts [format "%s: logic kept to the central %.2f um of the strip" $level $window]
+}
+
 # Place the pins in their order
 place_pin_file $::env(PIN_FILE)
 
