@@ -233,6 +233,9 @@ clean:
 # Testbench targets
 include tb/bench.mk
 
+# The project's own sign-off scripts
+include scripts/signoff/checks.mk
+
 # Continuous integration: function, placement of the slice, early sign-off
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at the slow corner
+(slow_1p08V_125C) with 5% derates and 250 ps setup uncertainty, in the
+``func`` mode unless noted. Before the clock tree the clocks are ideal and the
+wires are estimated from placement, so hold is not judged yet. Overflow and
+DRC counts come from routing, which no run here has reached.
+
+====== ========= =========== ========= ============ ============ ========== ============ ========== =================
+Run    Commit    Level       Stage     WNS (ns)     TNS (ns)     Hold (ns)  Overflow     DRC        Cell area (um2)
+====== ========= =========== ========= ============ ============ ========== ============ ========== =================
+R01    20aabd8+  tpg_slice   place     +0.051       0            not run    not run      not run    229,562
+R01    20aabd8+  tpg_top     place     +0.336       0            not run    not run      not run    332,491
+R02    bd7a9f8+  tpg_top     place     -1.009       -8.909       not run    not run      not run    347,068
+R03    bd7a9f8+  tpg_top     place     +0.001       0            not run    not run      not run    not recorded
+R04    76005c3   tpg_slice   place     +0.053       0            not run    not run      not run    229,574
+R04    76005c3   tpg_top     place     -5.742       -8.188       not run    not run      not run    not recorded
+R05    db1c6f3   tpg_top     place     +0.655       0            not run    not run      not run    313,354
+====== ========= =========== ========= ============ ============ ========== ============ ========== =================
+
+A commit marked + ran on the working tree after that commit, with RTL or
+settings that later commits took in with changes. Such a run cannot be
+rebuilt exactly. R04 and R05 ran from clean checkouts.
+
+Records of the runs that decided something:
+
+- ``r01_first_placement.rst``: both levels through placement at full size.
+- ``r02_top_strip.rst``: the sorter's compare stage and the height of the strip (R02, R03).
+- ``r04_top_junction.rst``: the top's logic kept at the junction (R04, R05).
+- ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
+
+Layout pictures after placement, from R04 (slice) and R05 (top):
+``tpg_slice_place.png`` and ``tpg_top_place.png``.

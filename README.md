@@ -1,0 +1,77 @@
+# Tonale-TPG
+
+Tonale-TPG is the trigger concentrator of a calorimeter front-end ASIC in IHP
+SG13G2. It takes the trigger cells of 24 readout-chip links, finds the
+crossing at which each group of four cells peaks, ranks the 24 group energies
+of every crossing and sends the best eight, with the folded cells of the best
+two, as six 32-bit words per crossing. The main clock is 133.6 MHz (7.485 ns),
+three crossings every ten cycles. The slice `tpg_slice` (six links, four
+64x64 SRAMs) is hardened once and placed four times under `tpg_top`.
+
+![tpg_top after placement](runs/tpg_top_place.png)
+
+**Status: not signed off.** The RTL, testbench and flow through placement are
+complete at full size at both levels. Clock tree, routing, GDS and the full
+sign-off run are in progress and are not recorded yet.
+
+## Targets
+
+Figures come from commit `FIGCOMMIT` unless the run names another. Runs are
+described in [runs/README.rst](runs/README.rst).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice +0.05 ns, top +0.00 ns (after placement, ideal clocks, estimated wires) | R04 |
+| Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
+| Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
+| Slice size | estimate 16,000 cells, at most 48,000 synthesized | SLICECELLS | R04 |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | TOPCELLS | R04 |
+| Slice utilization, cells and SRAMs over the core | 52% | SLICEUTIL after placement | R04 |
+| Slice outline | rectangular, near 2:1 | 1308.00 x 657.72 um, core aspect 2.00 | R04 |
+| Channels between slices without logic | at most 50 um | 39.84 um | R04 |
+| Static IR drop | 1.5% per level | not measured yet | |
+| Mutants caught | 85% of 30, 70% of 20 in control | MUTANTS | CI |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | coverage run |
+| Sign-off at both levels and flat | SIGNOFF PASS | not run yet | |
+
+## Building and testing
+
+You need the installed tools of the machine: `signoff` (the project's
+sign-off command), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout,
+with the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder
+outside the checkout if you want results to survive a clean clone.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci THREADS=8
+
+It runs the lock, design, testbench and mutant checks of `tpg_top`, takes
+`tpg_slice` through global placement with its constraint, macro, supply and
+scan checks, holds the placed slice to its floorplan and scan targets (and
+shows that a faulty copy fails), and runs the early sign-off of both levels.
+
+Other targets:
+
+| Command | Result |
+| --- | --- |
+| `make place LEVEL=tpg_slice` | slice through placement, in `build/tpg_slice/` |
+| `make views` | slice abstract and timing views per corner |
+| `make place LEVEL=tpg_top` | top through placement, with the slice as a macro |
+| `make bench` | the ten testbench runs in Verilator |
+| `make -f tb/bench.mk model-check` | hand-computed cases against the reference model |
+
+## Documents
+
+- `doc/specification.rst`: the design, data flow, clocks, resets and configuration
+- `doc/interface.rst`: ports, formats, registers and timing, enough to verify from
+- `doc/floorplan.rst`: outlines, pin order, power grid and clock entry
+- `doc/constraints.rst`: constraints by mode and the slice's port budgets
+- `doc/design_review.rst`: faults found in the plan and the tests that cover them
+- `doc/integration.rst`: notes for chip integration
+
+## Open items
+
+- Clock tree, routing, GDS, views from the routed slice and the full sign-off
+  run at both levels and flat.
+- IR drop and power.
+- The late change (parity check of detail reads) is not built.
