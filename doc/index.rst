@@ -15,5 +15,5 @@ front-end ASIC, built in IHP SG13G2 at 133.6 MHz. Its documents are:
 * `Tonale-TPG integration notes <integration.html>`_, for the chip integrator
 * `Tonale-TPG design review <design_review.html>`_, the faults found in the
   plan and their fixes
-* `Tonale-TPG own checks <checks.html>`_, the project's scripts beside the
+* `Tonale-TPG sign-off scripts <checks.html>`_, the project's scripts beside the
   sign-off command
