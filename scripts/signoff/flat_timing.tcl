@@ -35,6 +35,11 @@ read_sdc flow/sdc/tpg_top.sdc
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Bound the slices' own crossings into clk_ring as their SDC does. The top's
+# constraints cannot name them, because its timing views hold no such path.
+set_max_delay 7.485 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+
 # Time once, then read the parasitics again. Loads that the SDC sets after the
 # first read are timed wrongly until then, and a second read with no timing
 # in between leaves wrong wire loads in this OpenSTA.
