@@ -76,7 +76,8 @@
       "+test=ties_zero",
       "+test=resets",
       "+test=ring_access",
-      "+test=frac_wrap"
+      "+test=frac_wrap",
+      "+test=fold_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
@@ -77,7 +77,8 @@
       "+test=ties_zero",
       "+test=resets",
       "+test=ring_access",
-      "+test=frac_wrap"
+      "+test=frac_wrap",
+      "+test=fold_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,3 +17,5 @@ front-end ASIC, built in IHP SG13G2 at 133.6 MHz. Its documents are:
   plan and their fixes
 * `Tonale-TPG sign-off scripts <checks.html>`_, the project's scripts beside the
   sign-off command
+* `Tonale-TPG verification <verification.html>`_, the testbench, its runs and
+  the mutants that no test at the ports can catch

@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Build the top-level testbench with Verilator and run it"""
 
+import argparse
 import json
 import os
 import subprocess
 import sys
 import time
 
-BUILD = "build/bench"
-BINARY = f"{BUILD}/obj/tpg_top_tb"
 SRAM = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 MODELS = [
     "tb/cells/sg13g2_slgcp_1.v",
@@ -17,6 +16,10 @@ MODELS = [
     f"{SRAM}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 RUN_SECONDS = 60
+BUILD_JOBS = 4
+
+# Start every run from random flop and memory contents, with a fixed seed per run
+RANDOM_RESET = "+verilator+rand+reset+2"
 
 
 def load_design():
@@ -28,7 +31,8 @@ def load_design():
     return design, bench
 
 
-def build(design, bench):
+def build(design, bench, folder):
+    binary = f"{folder}/obj/tpg_top_tb"
     sources = MODELS + design["files"] + bench["files"]
     includes = design.get("inc", []) + bench.get("inc", [])
     missing = [path for path in sources if not os.path.exists(path)]
@@ -37,27 +41,28 @@ def build(design, bench):
 
     # Rebuild only when a source is newer than the binary
     watched = sources + ["design.json", "tb/run_bench.py"]
-    for folder in includes:
-        watched += [os.path.join(folder, name) for name in os.listdir(folder)]
-    if os.path.exists(BINARY):
-        built = os.path.getmtime(BINARY)
+    for include in includes:
+        watched += [os.path.join(include, name) for name in os.listdir(include)]
+    if os.path.exists(binary):
+        built = os.path.getmtime(binary)
         if all(os.path.getmtime(path) <= built for path in watched if os.path.isfile(path)):
             print("bench: binary up to date")
             return
 
-    os.makedirs(BUILD, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
-               "--top-module", bench["top"], "-Mdir", f"{BUILD}/obj", "-o", "tpg_top_tb"]
-    command += [f"-I{folder}" for folder in includes]
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS), "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", bench["top"], "-Mdir", f"{folder}/obj", "-o", "tpg_top_tb"]
+    command += [f"-I{include}" for include in includes]
     command += sources
     print(f"bench: building {bench['top']} from {len(sources)} files")
     started = time.time()
-    with open(f"{BUILD}/build.log", "w") as log:
+    with open(f"{folder}/build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        subprocess.run(["tail", "-n", "30", f"{BUILD}/build.log"])
-        sys.exit(f"bench: build failed, see {BUILD}/build.log")
+        subprocess.run(["tail", "-n", "30", f"{folder}/build.log"])
+        sys.exit(f"bench: build failed, see {folder}/build.log")
     print(f"bench: built in {time.time() - started:.0f} s")
 
 
@@ -65,14 +70,17 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def run(plusargs, period):
+def run(folder, plusargs, period, seed):
     name = run_name(plusargs)
-    log_path = f"{BUILD}/logs/{name}.log"
-    os.makedirs(f"{BUILD}/logs", exist_ok=True)
-    command = [BINARY] + plusargs.split() + [f"+period_ns={period}"]
+    log_path = f"{folder}/logs/{name}.log"
+    os.makedirs(f"{folder}/logs", exist_ok=True)
+    command = [f"{folder}/obj/tpg_top_tb", f"+verilator+seed+{seed}", RANDOM_RESET]
+    command += plusargs.split() + [f"+period_ns={period}"]
     started = time.time()
     try:
         with open(log_path, "w") as log:
+            log.write(f"- {' '.join(command)}\n")
+            log.flush()
             subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
         reason = None
     except subprocess.TimeoutExpired:
@@ -94,28 +102,35 @@ def run(plusargs, period):
         if line.startswith("FIGURE"):
             print(f"  {name}: {line}")
     status = "PASS" if reason is None else f"FAIL ({reason})"
-    print(f"bench: {name} {status} in {seconds:.1f} s, log {log_path}", flush=True)
+    print(f"bench: {name} seed {seed} {status} in {seconds:.1f} s, log {log_path}", flush=True)
     return reason is None, seconds
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Build the top-level testbench and run it")
+    parser.add_argument("test", nargs="?", help="run only this test")
+    parser.add_argument("--build-only", action="store_true", help="build and run nothing")
+    parser.add_argument("--out", default="build/bench", help="build and log folder")
+    parser.add_argument("--seed", type=int, default=0, help="added to each run's seed")
+    options = parser.parse_args()
+
     design, bench = load_design()
-    build(design, bench)
-    if len(sys.argv) > 1 and sys.argv[1] == "--build-only":
+    build(design, bench, options.out)
+    if options.build_only:
         return
-    runs = bench["plusargs"]
-    if len(sys.argv) > 1:
-        wanted = sys.argv[1]
-        runs = [entry for entry in runs if f"test={wanted}" in run_name(entry).split(",")]
+    runs = list(enumerate(bench["plusargs"]))
+    if options.test:
+        runs = [(index, entry) for index, entry in runs
+                if f"test={options.test}" in run_name(entry).split(",")]
         if not runs:
-            sys.exit(f"bench: no run named {wanted}")
+            sys.exit(f"bench: no run named {options.test}")
     period = design["clocks"][0]["period_ns"]
 
     passed = 0
     failed = 0
     total = 0.0
-    for plusargs in runs:
-        ok, seconds = run(plusargs, period)
+    for index, plusargs in runs:
+        ok, seconds = run(options.out, plusargs, period, index + 1 + options.seed)
         total += seconds
         passed += ok
         failed += not ok

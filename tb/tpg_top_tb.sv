@@ -279,7 +279,26 @@ module tpg_top_tb;
     end
   end
 
+  // ring_out comes from a latch that opens while clk_ring is low, so it holds while the
+  // clock is high. Sample it in the middle of both phases, away from every edge.
+  logic ring_out_low = 1'b0;
+  int   ring_out_samples = 0;
+
+  always @(negedge clk_ring) begin : ring_out_low_sample
+    #(RingPeriod / 4.0);
+    ring_out_low = ring_out;
+    ring_out_samples++;
+  end
+
+  always @(posedge clk_ring) begin : ring_out_hold_check
+    #(RingPeriod / 4.0);
+    if (ring_checks && ring_out_samples >= 3 && ring_out !== ring_out_low) begin
+      report_error("ring_out changed while clk_ring was high");
+    end
+  end
+
   always @(negedge rst_ring_n) begin : ring_reset_monitor
+    ring_out_samples = 0;
     ring_model = '0;
     ring_registers = '0;
     ring_edges = 0;
@@ -296,6 +315,7 @@ module tpg_top_tb;
   end
 
   always @(posedge rst_ring_n) begin : ring_release_monitor
+    ring_out_samples = 0;
     add_change($realtime, ring_reset_assert_time, 1'b1, '0);
     ring_reset_active = 1'b0;
   end
@@ -329,6 +349,7 @@ module tpg_top_tb;
   localparam int CodesRandom = 0;
   localparam int CodesSmall = 1;
   localparam int CodesZero = 2;
+  localparam int CodesFold = 3;
 
   function automatic logic [6:0] random_code(int top);
     return 7'(random_range(0, top));
@@ -358,6 +379,7 @@ module tpg_top_tb;
     crossing_t in_step;
     logic [31:0] word;
     if (code_queue.size() > 0) crossing = code_queue.pop_front();
+    else if (code_mode == CodesFold) crossing = fold_crossing();
     else crossing = random_codes(code_mode);
 
     // put every link in step, then slip and glitch the chosen ones
@@ -465,6 +487,7 @@ module tpg_top_tb;
   endfunction
 
   bit           epoch_active = 1'b0;
+  bit           epoch_bypass = 1'b0;
   int           epoch_release = 0;
   int           epoch_offers[$];
   int           epoch_skip = -1;
@@ -514,7 +537,7 @@ module tpg_top_tb;
   function automatic void resolve_skip();
     logic [3:0] tag;
     bit strict;
-    strict = !ring_busy_near(epoch_release);
+    strict = !ring_busy_near(epoch_release) && !epoch_bypass;
     if (epoch_frames.size() == 0) begin
       if (strict) epoch_skip = 0;
       return;
@@ -534,6 +557,9 @@ module tpg_top_tb;
       report_error($sformatf("first crossing accepted after rst_n in cycle %0d, expected %0d",
                              offers[accepted_offer(0)].cycle - epoch_release + 1,
                              offers[epoch_offers[0]].cycle - epoch_release + 1));
+    end else if (epoch_bypass) begin
+      $display("note: synchronizers bypassed, first crossing accepted in cycle %0d",
+               offers[accepted_offer(0)].cycle - epoch_release + 1);
     end else if (!strict && epoch_skip > 0) begin
       $display("note: ring busy at rst_n release, first crossing accepted in cycle %0d, not %0d",
                offers[accepted_offer(0)].cycle - epoch_release + 1,
@@ -712,6 +738,7 @@ module tpg_top_tb;
   function automatic void open_epoch(int release_cycle);
     epoch_active = 1'b1;
     epoch_release = release_cycle;
+    epoch_bypass = test_mode;
     epoch_offers = {};
     epoch_skip = -1;
     epoch_frames = {};
@@ -748,7 +775,8 @@ module tpg_top_tb;
 
     // collect the complete crossings of this reset period
     while (offer_scan < offers.size() && offers[offer_scan].cycle + 2 <= cycle) begin
-      if (epoch_active && offers[offer_scan].cycle >= epoch_release + 11) begin
+      // test_mode bypasses the reset synchronizers, so the first crossing can come earlier
+      if (epoch_active && (epoch_bypass || offers[offer_scan].cycle >= epoch_release + 11)) begin
         epoch_offers.push_back(offer_scan);
       end
       offer_scan++;
@@ -1039,6 +1067,7 @@ module tpg_top_tb;
       "resets": test_resets();
       "ring_access": test_ring_access();
       "frac_wrap": test_frac_wrap();
+      "fold_range": test_fold_range();
       default: finish_fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -303,10 +303,28 @@
     expect_first_in_force(clear_change, glitch_offer, "the crossing with the mismatch");
   endtask
 
+  // Two pairs of groups of one slice, each pair in two different beats
+  function automatic void pick_pairs(output int groups[4]);
+    int order[6];
+    int pick;
+    int swap;
+    for (int index = 0; index < 6; index++) order[index] = index;
+    do begin
+      for (int index = 5; index > 0; index--) begin
+        pick = random_range(0, index);
+        swap = order[index];
+        order[index] = order[pick];
+        order[pick] = swap;
+      end
+    end while (order[0] / 2 == order[1] / 2 || order[2] / 2 == order[3] / 2);
+    for (int index = 0; index < 4; index++) groups[index] = order[index];
+  endfunction
+
   // Worst legal beat schedule with both best groups in one slice
 
   task automatic test_bank_wait();
     crossing_t crossing;
+    int groups[4];
     int slice;
     int pair;
     int bank_latency;
@@ -338,6 +356,33 @@
     latency_max = 0;
     start_traffic({3, 3, 6, 3, 3, 4});
     wait_codes_sent();
+
+    // Peak on two groups of one slice in every crossing, so that its read queue holds four
+    // requests and wraps. The pairs alternate and sit in different beats: each request then
+    // reads other words than its partner, and a word served late or during a write shows.
+    for (slice = 0; slice < NumSlices; slice++) begin
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        pick_pairs(groups);
+        $display("bank_wait: slice %0d, groups %0d and %0d against %0d and %0d, gaps %s", slice,
+                 groups[0], groups[1], groups[2], groups[3],
+                 pattern == 0 ? "3 3 4" : pattern == 1 ? "3 3 6 3 3 4" : "3 4 3");
+        stop_traffic();
+        for (int index = 0; index < 40; index++) begin
+          crossing = '0;
+          crossing = with_group(crossing, slice, groups[2 * (index % 2)], 'h60, 'h7F);
+          crossing = with_group(crossing, slice, groups[2 * (index % 2) + 1], 'h60, 'h7F);
+          crossing = with_group(crossing, slice, groups[2 - 2 * (index % 2)], 'h30, 'h5F);
+          crossing = with_group(crossing, slice, groups[3 - 2 * (index % 2)], 'h30, 'h5F);
+          code_queue.push_back(crossing);
+        end
+        case (pattern)
+          0: start_traffic({3, 3, 4});
+          1: start_traffic({3, 3, 6, 3, 3, 4});
+          default: start_traffic({3, 4, 3});
+        endcase
+        wait_codes_sent();
+      end
+    end
     code_mode = CodesZero;
     wait_cycles(2 * MaxLatency);
     bank_latency = latency_max;
@@ -478,6 +523,22 @@
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(60);
+
+    // bypass the synchronizers, so the first crossing is found from the frame's tag
+    $display("resets: rst_n in test_mode with scan_en low");
+    @(negedge clk);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(60);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(1);
+    test_mode = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    wait_cycles(40);
 
     $display("resets: from a random state");
     ring_write(random_ring());
@@ -623,4 +684,164 @@
     ring_idle(2);
     ring_reset(2.0 * RingPeriod);
     wait_cycles(60);
+  endtask
+
+  // Fold of small and large sums under every fraction
+
+  // Groups take turns in three sets of eight, each set in turn a zero, a peak and a lower
+  // successor, so that every peak of a crossing is one of the eight ranks in its frame
+  logic [NumGroups-1:0][31:0] fold_successor;
+  int                         fold_count = 0;
+
+  function automatic logic [20:0] word_sum(logic [31:0] word);
+    logic [20:0] sum;
+    sum = '0;
+    for (int cell_index = 0; cell_index < NumCells; cell_index++) begin
+      sum += 21'(linearize(word[7*cell_index +: 7]));
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [31:0] scaled_word(int top);
+    return {4'd0, random_code(top), random_code(top), random_code(top), random_code(top)};
+  endfunction
+
+  // Split a sum into four cells, the largest first. The split is exact below 65536.
+  function automatic logic [31:0] word_for_sum(int sum);
+    logic [31:0] word;
+    logic [6:0] code;
+    int rest;
+    word = '0;
+    rest = sum;
+    for (int cell_index = 0; cell_index < NumCells; cell_index++) begin
+      code = encode_cell(21'(rest));
+      word[7*cell_index +: 7] = code;
+      rest -= int'(linearize(code));
+    end
+    return word;
+  endfunction
+
+  // Fraction of the newest change that is surely in force
+  function automatic logic [5:0] frac_in_force(int slice);
+    for (int index = changes.size() - 1; index >= 0; index--) begin
+      if (!changes[index].killed && $realtime - changes[index].change_time >= 14.0 * period) begin
+        return changes[index].cfg.frac[slice];
+      end
+    end
+    return 6'd0;
+  endfunction
+
+  // Pick S(t+1), then S(t) so that S(t) * 64 + frac * S(t+1) lands just above a power of two.
+  // The final adder of the fold then carries into that bit over a long chain, and a lost carry
+  // lowers the exponent of the energy.
+  function automatic bit carry_pair(int slice, output logic [31:0] peak, output logic [31:0] next);
+    int frac;
+    int power;
+    int limit;
+    int next_sum;
+    int peak_sum;
+    frac = int'(frac_in_force(slice));
+    power = random_range(7, 22);
+    limit = (1 << power) / (64 + frac);
+    if (frac == 0 || limit < 1) return 0;
+    next = word_for_sum(random_range(1, limit));
+    next_sum = int'(word_sum(next));
+    peak_sum = ((1 << power) - frac * next_sum + 63) / 64;
+    if (peak_sum < next_sum || peak_sum > 65535) return 0;
+    peak = word_for_sum(peak_sum);
+    return 1;
+  endfunction
+
+  function automatic crossing_t fold_crossing();
+    crossing_t crossing;
+    logic [31:0] peak;
+    logic [31:0] next;
+    logic [31:0] swap;
+    int scale;
+    int group;
+    crossing = '0;
+
+    // Tiny sums keep every bit of the energy and the detail, wide ones reach every magnitude,
+    // and carry pairs exercise the long carries of the fold
+    scale = random_range(0, 4);
+    for (int slice = 0; slice < NumSlices; slice++) begin
+      for (int link = 0; link < NumLinks; link++) begin
+        group = slice * NumLinks + link;
+        if (group % 3 == fold_count % 3) begin
+          case (scale)
+            0: begin
+              peak = scaled_word(7);
+              next = scaled_word(random_range(1, 7));
+            end
+            1: begin
+              peak = scaled_word(15);
+              next = scaled_word(random_range(1, 15));
+            end
+            2: begin
+              peak = scaled_word(random_range(8, 31));
+              next = scaled_word(random_range(1, 31));
+            end
+            3: begin
+              peak = scaled_word(random_range(1, 127));
+              next = scaled_word(random_range(1, 127));
+            end
+            default: begin
+              if (!carry_pair(slice, peak, next)) begin
+                peak = scaled_word(random_range(1, 127));
+                next = scaled_word(random_range(1, 127));
+              end
+            end
+          endcase
+          if (scale < 4 && random_range(0, 15) == 0) next = peak;
+          if (word_sum(next) > word_sum(peak)) begin
+            swap = peak;
+            peak = next;
+            next = swap;
+          end
+          crossing = with_link_word(crossing, slice, link, peak);
+          fold_successor[group] = next;
+        end else if (group % 3 == (fold_count + 2) % 3) begin
+          crossing = with_link_word(crossing, slice, link, fold_successor[group]);
+        end
+      end
+    end
+    fold_count++;
+    return crossing;
+  endfunction
+
+  task automatic test_fold_range();
+    int order[63];
+    int pick;
+    int swap;
+    config_t cfg;
+    logic [RingBits-1:0] value;
+    start_up();
+
+    // module IDs 1 to 63 in random order, each the next fraction of slice 0
+    for (int index = 0; index < 63; index++) order[index] = index + 1;
+    for (int index = 62; index > 0; index--) begin
+      pick = random_range(0, index);
+      swap = order[index];
+      order[index] = order[pick];
+      order[pick] = swap;
+    end
+    cfg = '0;
+    cfg.module_id = 8'(order[0]);
+    for (int slice = 0; slice < NumSlices; slice++) cfg.frac[slice] = 6'(random_range(1, 63));
+    code_mode = CodesFold;
+    start_traffic({3, 3, 4});
+    ring_write(ring_from_registers(cfg, '0));
+
+    // Shifting 19 bits moves every slice segment on to the next slice and puts the old
+    // module ID into the fraction and low mask bits of slice 0
+    $display("fold_range: every fraction on every slice, one new one each 19 shifts");
+    for (int index = 1; index < 63 + NumSlices; index++) begin
+      value = '0;
+      value[18:11] = 8'(order[index % 63]);
+      if (index >= 63) value[18:11] = 8'(64 + index);
+      ring_shift_in(value, 19);
+      ring_update_now();
+      if (index % 16 == 0) $display("fold_range: %0d fractions applied", index);
+    end
+    wait_cycles(40);
   endtask

@@ -16,17 +16,17 @@ sign-off run are in progress and are not recorded yet.
 
 ## Targets
 
-Figures come from commit `FIGCOMMIT` unless the run names another. Runs are
+Layout figures come from runs R04 (commit 76005c3, the slice) and R05 (commit db1c6f3, the top), testbench figures from CI at the commit of this README. Runs are
 described in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice +0.05 ns, top +0.00 ns (after placement, ideal clocks, estimated wires) | R04 |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice +0.053 ns, top +0.655 ns (after placement, ideal clocks, estimated wires); shift +3.008 and +1.215 ns | R04, R05 |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
-| Slice size | estimate 16,000 cells, at most 48,000 synthesized | SLICECELLS | R04 |
-| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | TOPCELLS | R04 |
-| Slice utilization, cells and SRAMs over the core | 52% | SLICEUTIL after placement | R04 |
+| Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R04 |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,974 synthesized, 14,820 without buffers and ties, 2,658 flops | R04 |
+| Slice utilization, cells and SRAMs over the core | 52% | 51.1% after placement | R04 |
 | Slice outline | rectangular, near 2:1 | 1308.00 x 657.72 um, core aspect 2.00 | R04 |
 | Channels between slices without logic | at most 50 um | 39.84 um | R04 |
 | Static IR drop | 1.5% per level | not measured yet | |
