@@ -246,8 +246,8 @@ ci: ci-function ci-place
 	@echo "ci: all checks passed"
 
 ci-function:
-	@echo "== ci: lock, design, bench and mutants of tpg_top"
-	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/tpg_top_function
+	@echo "== ci: lock, design, bench, coverage and mutants of tpg_top"
+	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/tpg_top_function
 
 ci-early:
 	@echo "== ci: early sign-off of tpg_slice on its global placement"
