@@ -30,8 +30,8 @@ described in [runs/README.rst](runs/README.rst).
 | Slice outline | rectangular, near 2:1 | 1308.00 x 657.72 um, core aspect 2.00 | R04 |
 | Channels between slices without logic | at most 50 um | 39.84 um | R04 |
 | Static IR drop | 1.5% per level | not measured yet | |
-| Mutants caught | 85% of 30, 70% of 20 in control | MUTANTS | CI |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | coverage run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (a second draw: 27 of 30, 20 of 20) | CI at c787b66 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI at c787b66 |
 | Sign-off at both levels and flat | SIGNOFF PASS | not run yet | |
 
 ## Building and testing
@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=8
 
-It runs the lock, design, testbench and mutant checks of `tpg_top`, takes
+It runs the lock, design, testbench, coverage and mutant checks of `tpg_top`, takes
 `tpg_slice` through global placement with its constraint, macro, supply and
 scan checks, holds the placed slice to its floorplan and scan targets (and
 shows that a faulty copy fails), and runs the early sign-off of both levels.
@@ -57,7 +57,7 @@ Other targets:
 | `make place LEVEL=tpg_slice` | slice through placement, in `build/tpg_slice/` |
 | `make views` | slice abstract and timing views per corner |
 | `make place LEVEL=tpg_top` | top through placement, with the slice as a macro |
-| `make bench` | the ten testbench runs in Verilator |
+| `make bench` | the eleven testbench runs in Verilator |
 | `make -f tb/bench.mk model-check` | hand-computed cases against the reference model |
 
 ## Documents
