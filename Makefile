@@ -243,7 +243,8 @@ CI_OUT := build/ci
 ci: ci-function ci-place
 	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-targets check-targets-fault
 	@$(MAKE) --no-print-directory ci-early
-	@echo "ci: all checks passed"
+	@echo "ci: function, slice placement, targets, faulty targets, slice early and top early"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	@echo "== ci: lock, design, bench, coverage and mutants of tpg_top"
