@@ -221,7 +221,10 @@ because that would drop the bound on the crossings. The top has no bound
 from ``clk`` to ``clk_ring``, because none of its own paths runs that way.
 The false path to the slices' ``scan_in`` pins also covers the hop from the
 top's own segment, which lies inside ``clk``. It holds because no flop
-captures its scan input while ``scan_en`` is 0.
+captures its scan input while ``scan_en`` is 0: the scan flop
+(sg13g2_sdfrbpq_1) takes ``D`` whenever its ``SCE`` is low, and the floorplan
+and scan target check (``make check-targets``, run in CI) traces the ``SCE``
+pin of every scan flop and clock gate back to the ``scan_en`` port.
 
 Sign-off configuration
 ----------------------

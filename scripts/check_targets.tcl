@@ -74,6 +74,44 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain == 0}] "every flop is $::env(SCAN_FLOP_CELL) ($plain plain flops, [llength $flops] scan flops)"
 
+# Trace a net back through buffers to the port that drives it
+proc driving_port {net} {
+  for {set hops 0} {$hops < 16 && $net ne "NULL"} {incr hops} {
+    lassign [net_source $net] kind source
+    if {$kind eq "port"} {
+      return $source
+    }
+    if {$kind ne "cell" || ![string match "sg13g2_buf_*" [[[$source getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Every scan enable on scan_en, so that no flop captures its scan input in function
+set sources {}
+set wrong_enable 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $::env(SCAN_FLOP_CELL) sg13g2_slgcp_1]} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    incr wrong_enable
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $sources $name]} {
+    dict set sources $name [driving_port $net]
+  }
+  if {[dict get $sources $name] ne "scan_en"} {
+    incr wrong_enable
+  }
+}
+judge [expr {$wrong_enable == 0}] "every scan flop and clock gate takes SCE from scan_en ($wrong_enable do not)"
+
 # Find the next scan stage on a net, through buffers and lockup latches
 proc scan_load {net index depth} {
   foreach term [$net getBTerms] {
