@@ -144,10 +144,10 @@ The top is sized around the slice's abstract (1308.00 x 657.72 um).
 Dimension           Value       Reason
 =================== =========== ==========================================================
 Spine width         200.16 um   326 south pins at 0.58 um on two layers, plus the code registers
-Strip height        132.30 um   35 rows, so that the top's logic fills about 60% of its rows
+Strip height        241.92 um   64 rows, so that the sorter fits at the junction (see below)
 North gap           39.84 um    between u_slice2 and u_slice3, under the 50 um limit
-Die                 2816.16 x   2 x 1308.00 + 200.16, and 2 x 657.72 + 132.30
-                    1447.74 um
+Die                 2816.16 x   2 x 1308.00 + 200.16, and 2 x 657.72 + 241.92
+                    1557.36 um
 =================== =========== ==========================================================
 
 The south slices are flush with the die's corners and leave the spine between
@@ -161,18 +161,20 @@ Instance     Origin (um)        Orientation
 ============ ================== =============
 u_slice0     0, 0               R0
 u_slice1     1508.16, 0         MY
-u_slice2     80.16, 790.02      MX
-u_slice3     1428.00, 790.02    R180
+u_slice2     80.16, 899.64      MX
+u_slice3     1428.00, 899.64    R180
 ============ ================== =============
 
-The top's own logic has 557,300 um2 of rows in the strip, the spine and the
-two end strips, once the halos around the slices are cut out. After placement
-its 20,010 cells take 332,491 um2, which is 60% of that. The global placer
-runs at a target density of 0.80 there. At 0.62 it spread the top's logic
-evenly over every row, and the sorter's comparator paths missed by 1.5 ns.
-At 0.80 the cells pack more tightly and those paths pass by 0.34 ns. The
-sorter's registers still reach from one end of the strip to the other, so a
-region at the junction is the next step if its paths tighten.
+Everything the top's logic connects to lies near the die's vertical centre
+line: the slices' pin clusters, the spine and the south pins. Soft placement
+blockages therefore keep the global placer to the central 1600.32 um of the
+strip (``STRIP_WINDOW``) and to the spine, and out of the end columns beside
+the north slices. Repair buffers may still go anywhere. Spread over the
+whole strip, the sorter's select stage once missed by 5.74 ns on a wire that
+crossed the die; kept at the junction, the top places at +0.655 ns. The
+window and the spine hold 518,000 um2 of rows for 313,000 um2 of placed
+cells, about 60%. The strip was first 132.30 um high, which made the sorter
+spread along it, and its comparator inputs missed by 1.0 ns.
 
 Pins
 ~~~~
