@@ -101,32 +101,31 @@ next. A capture shows a flag two ``clk_ring`` cycles after it was set.
 Hand-off views
 --------------
 
-The Makefile builds the views of both levels from the checkout, and
-``make signoff`` rebuilds them from a clean checkout together with the ECO.
-The views are written outside the repository, under ``build/tpg_slice/views/``
-and ``build/tpg_top/views/``. The pin order is kept in the repository.
+The views are written outside the repository, under ``build/``, and the pin
+order is kept in the repository. At this state of the design the Makefile
+builds the slice's views from its placed database (``make views``). They
+carry estimated wires and ideal clocks, so they serve the top's floorplan
+and placement only. The routed views of both levels are not built yet.
 
-============================ ================= ===============================================
-View                         Level             Where
-============================ ================= ===============================================
-GDS                          slice, top        ``build/LEVEL/views/``
-LEF abstract                 slice             ``build/tpg_slice/views/tpg_slice.lef``
-Liberty timing model         slice             ``build/tpg_slice/views/tpg_slice_CORNER.lib``
-Netlist                      slice, top        ``build/LEVEL/views/``
-SPEF, per corner             slice, top        ``build/LEVEL/views/``
-SDC, per mode                slice, top        ``build/LEVEL/views/``
-Port budgets                 slice             ``build/tpg_slice/views/``
-Pin order                    slice, top        ``flow/tpg_slice.pins``, ``flow/tpg_top.pins``
-ECO script                   slice, top        ``eco/``
-============================ ================= ===============================================
+============================ ================= =============================================== ============
+View                         Level             Where                                           Built
+============================ ================= =============================================== ============
+LEF abstract                 slice             ``build/tpg_slice/views/tpg_slice.lef``         from placement
+Liberty timing model         slice             ``build/tpg_slice/views/tpg_slice_CORNER.lib``  from placement
+Netlist                      slice, top        ``build/LEVEL/synth.v``                         synthesis
+SDC, per mode                slice, top        ``flow/sdc/LEVEL.sdc`` (``SDC_MODE``)           in the repository
+Port budgets                 slice             ``signoff/tpg_slice.toml``                      in the repository
+Pin order                    slice, top        ``flow/tpg_slice.pins``, ``flow/tpg_top.pins``  in the repository
+GDS, SPEF, routed netlist    slice, top        ``build/LEVEL/``                                not yet
+ECO script                   slice, top        ``eco/``                                        not yet
+============================ ================= =============================================== ============
 
 The Liberty models are written for the corners ``slow``
-(slow_1p08V_125C), ``typ`` (typ_1p20V_25C) and ``fast`` (fast_1p32V_m40C).
-Note that the PDK characterizes the SRAM's fast model at -55 C, and that
-model is used at the fast corner.
+(slow_1p08V_125C), ``typ`` (typ_1p20V_25C) and ``fast`` (fast_1p32V_m40C),
+each in an OpenROAD session of its own. Note that the PDK characterizes the
+SRAM's fast model at -55 C, and that model is used at the fast corner.
 
-The ECO for the parity check of detail reads is planned but not built. Until
-it is, ``eco/`` holds no script, and the views are those of the frozen design.
+The ECO for the parity check of detail reads is planned but not built.
 
 Power grid
 ----------
