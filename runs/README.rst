@@ -5,7 +5,9 @@ Each row is one run of the flow at full size. Timing is at the slow corner
 (slow_1p08V_125C) with 5% derates and 250 ps setup uncertainty, in the
 ``func`` mode unless noted. Before the clock tree the clocks are ideal and the
 wires are estimated from placement, so hold is not judged yet. Overflow and
-DRC counts come from routing, which no run here has reached.
+DRC counts come from routing. From R06 on, figures are the sign-off
+command's own, with extracted parasitics, the slow corner at maximum RC and
+hold at the fast corner at minimum RC.
 
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 Run    Commit    Level       Stage     WNS (ns)     TNS (ns)     Hold (ns)  Overflow     DRC        Cell area (um2)
@@ -17,6 +19,7 @@ R03    bd7a9f8+  tpg_top     place     +0.001       0            not run    not 
 R04    76005c3   tpg_slice   place     +0.053       0            not run    not run      not run    229,574
 R04    76005c3   tpg_top     place     -5.742       -8.188       not run    not run      not run    not recorded
 R05    db1c6f3   tpg_top     place     +0.655       0            not run    not run      not run    313,354
+R06    5cbbe0a+  tpg_slice   final     -0.150       -0.572       +0.044     0            0          253,855
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 A commit marked + ran on the working tree after that commit, with RTL or
@@ -28,7 +31,9 @@ Records of the runs that decided something:
 - ``r01_first_placement.rst``: both levels through placement at full size.
 - ``r02_top_strip.rst``: the sorter's compare stage and the height of the strip (R02, R03).
 - ``r04_top_junction.rst``: the top's logic kept at the junction (R04, R05).
+- ``r06_slice_signoff.rst``: the slice to GDS and its first full sign-off run.
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
-``tpg_slice_place.png`` and ``tpg_top_place.png``.
+``tpg_slice_place.png`` and ``tpg_top_place.png``, and the routed slice from
+R06, ``tpg_slice_route.png``.
