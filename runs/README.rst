@@ -19,7 +19,8 @@ R03    bd7a9f8+  tpg_top     place     +0.001       0            not run    not 
 R04    76005c3   tpg_slice   place     +0.053       0            not run    not run      not run    229,574
 R04    76005c3   tpg_top     place     -5.742       -8.188       not run    not run      not run    not recorded
 R05    db1c6f3   tpg_top     place     +0.655       0            not run    not run      not run    313,354
-R06    5cbbe0a+  tpg_slice   final     -0.150       -0.572       +0.044     0            0          253,855
+R06    931cd15+  tpg_slice   final     -0.150       -0.572       +0.044     0            0          253,855
+R07    931cd15+  tpg_slice   final     -0.225       -0.997       +0.043     0            0          254,435
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 A commit marked + ran on the working tree after that commit, with RTL or
@@ -31,7 +32,7 @@ Records of the runs that decided something:
 - ``r01_first_placement.rst``: both levels through placement at full size.
 - ``r02_top_strip.rst``: the sorter's compare stage and the height of the strip (R02, R03).
 - ``r04_top_junction.rst``: the top's logic kept at the junction (R04, R05).
-- ``r06_slice_signoff.rst``: the slice to GDS and its first full sign-off run.
+- ``r06_slice_signoff.rst``: the slice to GDS and its first full sign-off runs (R06, R07).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):

@@ -12,29 +12,28 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 
 **Status: not signed off.** The RTL, testbench and flow through placement are
 complete at full size at both levels. The slice has been routed to GDS once
-and signed off in full: 26 checks pass, and setup slack (-0.150 ns), the
-SRAM outputs' load and the figure record stand open in `signoff/pending`
-(run R06). The top has not been routed yet, and RTL freeze is not declared.
+and signed off in full: 26 checks pass, and setup slack (-0.225 ns) and the
+figure record stand open in `signoff/pending` (run R07). The top has not been routed yet, and RTL freeze is not declared.
 
 ## Targets
 
-Layout figures come from runs R04 (commit 76005c3), R05 (commit db1c6f3) and R06 (the routed slice, working tree after 5cbbe0a), testbench figures from CI at the commit of this README. Runs are
+Layout figures come from runs R04 (commit 76005c3), R05 (commit db1c6f3) and R07 (the routed slice, working tree after 931cd15), testbench figures from CI at the commit of this README. Runs are
 described in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice routed: -0.150 ns setup, +0.044 ns hold at fast (sign-off); top after placement: +0.655 ns (func), +1.215 ns (shift) | R06, R05 |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice routed: -0.225 ns setup, +0.043 ns hold at fast (sign-off); top after placement: +0.655 ns (func), +1.215 ns (shift) | R07, R05 |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R04 |
 | Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,974 synthesized, 14,820 without buffers and ties, 2,658 flops | R04 |
-| Slice utilization, cells and SRAMs over the core | 52% | 51.1% after placement, 54.0% after routing | R04, R06 |
+| Slice utilization, cells and SRAMs over the core | 52% | 51.1% after placement, 54.1% after routing | R04, R07 |
 | Slice outline | rectangular, near 2:1 | 1308.00 x 657.72 um, core aspect 2.00 | R04 |
 | Channels between slices without logic | at most 50 um | 39.84 um | R04 |
-| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top not measured | R06 |
+| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top not measured | R07 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (a second draw: 27 of 30, 20 of 20) | CI at c787b66 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI at c787b66 |
-| Sign-off at both levels and flat | SIGNOFF PASS | slice: 26 pass, slack, electrical and record open; top and flat not run | R06 |
+| Sign-off at both levels and flat | SIGNOFF PASS | slice: 26 pass, slack and record open; top and flat not run | R07 |
 
 ## Building and testing
 
@@ -73,7 +72,7 @@ Other targets:
 
 ## Open items
 
-- Slice: setup slack and the SRAM outputs' load after routing (`signoff/pending`),
+- Slice: setup slack after routing (`signoff/pending`),
   utilization of 54.0% after routing against the 52% target, and the outline
   to freeze.
 - Top: clock tree, routing, GDS and the full sign-off run; flat timing and the
