@@ -132,23 +132,23 @@ endif
 
 # Clock tree, then setup and hold repair with the clocks propagated
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-  SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+  SRAM_CLOCK_LEAD LEGAL_PAD_SITES SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
 
 $(BUILD_DIR)/cts.sha1: $(BUILD_DIR)/place.odb FORCE
 	@echo "$(call settings,$(CTS_SETTINGS))" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/place.odb flow/cts.tcl $(BACKEND_INPUTS)
+	  $(BUILD_DIR)/place.odb flow/cts.tcl flow/sram_clock.tcl $(BACKEND_INPUTS)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha1
 	@echo "== $(LEVEL): cts"
 	@$(OPENROAD) flow/cts.tcl 2>&1 | $(call progress,cts)
 
 # Global route, repair, antennas and detailed route
-ROUTE_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_CELL ANTENNA_ITERATIONS \
-  ANTENNA_MARGIN DRT_END_ITERATION SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+ROUTE_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER CHANNEL_BUFFER REPAIR_MARGIN ANTENNA_CELL ANTENNA_ITERATIONS \
+  ANTENNA_MARGIN DRT_END_ITERATION SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
 
 $(BUILD_DIR)/route.sha1: $(BUILD_DIR)/cts.odb FORCE
 	@echo "$(call settings,$(ROUTE_SETTINGS))" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/cts.odb flow/route.tcl $(BACKEND_INPUTS)
+	  $(BUILD_DIR)/cts.odb flow/route.tcl flow/channels.tcl $(BACKEND_INPUTS)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	@echo "== $(LEVEL): route"
@@ -163,13 +163,18 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha1
 	@echo "== $(LEVEL): final"
 	@$(OPENROAD) flow/finish.tcl 2>&1 | $(call progress,final)
 
-# Stream-out from the final DEF and the cells' layouts
+# Stream-out from the final DEF and the cells' layouts, with the slice's own at the top
 GDS_INPUTS := $(BUILD_DIR)/final.odb flow/gds.py flow/config.mk $(CELL_GDS) $(SRAM_GDS) $(MAP_FILE)
 ifeq ($(LEVEL),tpg_top)
 GDS_INPUTS += $(SLICE_GDS) $(SLICE_LEF)
+SLICE_LAYOUT := slice-gds
 endif
 
-$(BUILD_DIR)/gds.sha1: $(BUILD_DIR)/final.odb FORCE
+.PHONY: slice-gds
+slice-gds:
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
+
+$(BUILD_DIR)/gds.sha1: $(BUILD_DIR)/final.odb $(SLICE_LAYOUT) FORCE
 	@echo "" | flow/stamp.sh $@ $(GDS_INPUTS)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sha1

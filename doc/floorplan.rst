@@ -219,8 +219,40 @@ between the code and frame pins, runs up the spine to the junction and from
 there along the strip to the four slice clock pins, which lie 610 to 690 um
 from the centre line. The top's tree must allow for the insertion delay that each
 slice's timing view gives. ``clk_ring`` enters both levels beside the ring
-pins. The clock gates (``sg13g2_slgcp_1``) come from the RTL of both levels. The
-clock trees are built in the clock tree stage, which follows placement.
+pins. The clock gates (``sg13g2_slgcp_1``) come from the RTL of both levels.
+
+Clock tree and routing
+----------------------
+
+The clock tree stage (``flow/cts.tcl``) builds the trees of ``clk`` and
+``clk_ring`` with leaf clusters of at most eight sinks, because the kit's
+Liberty limits every net to a fanout of 8, and splits any tree buffer that
+ends above that limit. The SRAMs are taken off the tree and clocked from a
+branch of their own (``flow/sram_clock.tcl``) that leads the registers' mean
+arrival by ``SRAM_CLOCK_LEAD``, since their read access of 5.15 ns binds the
+read path while their inputs keep slack. The SDC is then read again, so that
+the clocks are propagated and the port budgets count from the mean arrival,
+and setup and hold are repaired at the slow and fast corners
+(``flow/corners.tcl``).
+
+The SRAMs block Metal1 to Metal4, so a net can pass from one channel of the
+stack to the next only around its east end. ``flow/channels.tcl`` moves each
+tie cell beside its SRAM pin and splits every net that reaches more than one
+band of the stack with a buffer east of the stack. The routing stage
+(``flow/route.tcl``) routes globally with adjustments of 0.65 on Metal2,
+``GRT_ADJUST_METAL3`` on Metal3 and 0.15 above, repairs design rules with a
+margin of ``REPAIR_MARGIN`` percent and timing on the global routes, repairs
+antennas with diodes, and routes in detail. At the top it first puts a
+diode beside every slice input and beside every top gate that a slice output
+drives, because the slice's abstract carries no antenna figures. The finish
+stage (``flow/finish.tcl``) places plain fill cells (decap cells break
+Metal1 spacing beside routed wires), writes the DEF, netlist and database,
+and extracts the wires. ``flow/gds.py`` streams the GDS from the DEF and the
+kit's cell and SRAM layouts with KLayout.
+
+The slice routed with no global-routing overflow and no router violations
+(runs R06 and R07). The top's first global route did not converge within
+this state of the flow.
 
 Scan chains
 -----------

@@ -54,12 +54,16 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE := 100
 export HOLD_MARGIN := 0.05
+export SRAM_CLOCK_LEAD := 0.4
+export LEGAL_PAD_SITES := 1
 
 # Routing, with less room on the crowded lower layers
 export GRT_ADJUST_METAL2 := 0.65
-export GRT_ADJUST_METAL3 := 0.4
+export GRT_ADJUST_METAL3 := 0.3
 export GRT_ADJUST_UPPER := 0.15
 export CHANNEL_BUFFER := sg13g2_buf_4
+export ROUTE_HOLD_MARGIN := 0.1
+export REPAIR_MARGIN := 50
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 30
@@ -94,6 +98,7 @@ export SLICE_LIB_SLOW := build/tpg_slice/views/tpg_slice_slow.lib
 export SLICE_LIB_TYP := build/tpg_slice/views/tpg_slice_typ.lib
 export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
 export SLICE_GDS := build/tpg_slice/final.gds
+export LEGAL_PAD_SITES := 0
 export SPINE_WIDTH := 200.16
 export STRIP_HEIGHT := 241.92
 export STRIP_WINDOW := 1600.32
