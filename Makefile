@@ -30,7 +30,7 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: all synth floorplan pdn global_place place views ci-place check-place clean FORCE
-.PHONY: cts route final gds all-levels
+.PHONY: cts route eco final gds all-levels
 
 all: place
 
@@ -41,6 +41,7 @@ global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(foreach mode,$(MODES),$(BUILD_DIR)/reports/place_$(mode).rpt)
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -54,7 +55,7 @@ endif
 
 .PHONY: slice-views
 slice-views:
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc views
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc views
 
 # Synthesis
 SYNTH_SETTINGS := ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO DONT_USE LIB_SLOW BLACK_BOX_LIBS
@@ -154,10 +155,23 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	@echo "== $(LEVEL): route"
 	@$(OPENROAD) flow/route.tcl 2>&1 | $(call progress,route)
 
+# Timing ECO on the extracted routed database
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
+  ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER RC_SCALE_SLOW RC_SCALE_FAST
+
+$(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
+	@echo "$(call settings,$(ECO_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/route.odb flow/eco.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
+	@echo "== $(LEVEL): eco"
+	@ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_extract)
+	@ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco)
+
 # Fill, final database, netlist and DEF, and extracted timing
-$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/eco.odb FORCE
 	@echo "$(call settings,FILL_CELLS SDC_MODE)" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/route.odb flow/finish.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+	  $(BUILD_DIR)/eco.odb flow/finish.tcl $(RCX_RULES) $(BACKEND_INPUTS)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha1
 	@echo "== $(LEVEL): final"
@@ -172,7 +186,7 @@ endif
 
 .PHONY: slice-gds
 slice-gds:
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
 
 $(BUILD_DIR)/gds.sha1: $(BUILD_DIR)/final.odb $(SLICE_LAYOUT) FORCE
 	@echo "" | flow/stamp.sh $@ $(GDS_INPUTS)
@@ -183,9 +197,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sha1
 
 # Slice to GDS, its views from the final database, then the top to GDS
 all-levels:
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc VIEWS_FROM=final views
-	@$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc VIEWS_FROM=final gds
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc gds
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc VIEWS_FROM=final views
+	@$(MAKE) --no-print-directory LEVEL=tpg_top BUILD_DIR=build/tpg_top SDC=flow/sdc/tpg_top.sdc VIEWS_FROM=final gds
 
 # Slice views for the top, one session a corner
 VIEWS_DIR := build/tpg_slice/views
@@ -209,7 +223,7 @@ $(VIEWS_DIR)/tpg_slice_%.lib: $(VIEWS_DIR)/views.sha1
 
 # Slice through global placement, with the placement and constraint checks
 ci-place:
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-place
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc check-place
 
 check-place: $(BUILD_DIR)/global_place.odb
 	@echo "== $(LEVEL): placement checks"
@@ -241,12 +255,39 @@ include tb/bench.mk
 # The project's own sign-off scripts
 include scripts/signoff/checks.mk
 
+# Short global route of the placed top, summed by region, to judge a floorplan
+# (make LEVEL=tpg_top BUILD_DIR=build/trial STRIP_HEIGHT=... route-trial)
+TRIAL_ITERATIONS ?= 30
+.PHONY: route-trial
+route-trial: $(BUILD_DIR)/place.odb
+	@test "$(LEVEL)" = tpg_top || { echo "route-trial: run with LEVEL=tpg_top" >&2; exit 1; }
+	@echo "== $(LEVEL): trial global route, $(TRIAL_ITERATIONS) rounds"
+	@TRIAL_ODB=$(BUILD_DIR)/place.odb TRIAL_OUT=$(BUILD_DIR)/trial TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) \
+	  $(OPENROAD) flow/route_trial.tcl > $(BUILD_DIR)/logs/route_trial.log 2>&1
+	@grep -A10 'Final congestion report' $(BUILD_DIR)/logs/route_trial.log
+	@python3 flow/congestion_regions.py $(BUILD_DIR)/trial/congestion.rpt \
+	  $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $(SLICE_LEF)) $(SPINE_WIDTH) $(STRIP_HEIGHT)
+
+# Full sign-off: both levels built to their GDS, the sign-off command on each,
+# then the project's own scripts; every part runs, and any failure fails
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff: all-levels
+	@failed=""; \
+	for level in tpg_slice tpg_top; do \
+	  echo "== $$level: signoff run"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both levels and the own checks"
+
 # Continuous integration: function, placement of the slice, early sign-off
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early
 
 ci: ci-function ci-place
-	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-targets check-targets-fault
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc check-targets check-targets-fault
 	@$(MAKE) --no-print-directory ci-early
 	@echo "ci: function, slice placement, targets, faulty targets, slice early and top early"
 	@echo "ci: 6 passed, 0 failed"
@@ -259,7 +300,7 @@ ci-early:
 	@echo "== ci: early sign-off of tpg_slice on its global placement"
 	signoff run signoff/tpg_slice.toml --early build/tpg_slice/global_place.odb -j $(THREADS) --out $(CI_OUT)/tpg_slice_early
 	@echo "== ci: tpg_top synthesis with the slice's views"
-	@$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc synth
+	@$(MAKE) --no-print-directory LEVEL=tpg_top BUILD_DIR=build/tpg_top SDC=flow/sdc/tpg_top.sdc synth
 	@echo "== ci: early sign-off of tpg_top on its netlist"
 	signoff run signoff/tpg_top.toml --early build/tpg_top/synth.v -j $(THREADS) --out $(CI_OUT)/tpg_top_early
 

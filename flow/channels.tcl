@@ -5,7 +5,9 @@
 # end, and the global router does not find that detour by itself. Each tie
 # cell is therefore moved beside its SRAM pin, and every net that reaches
 # more than one band of the stack, clock nets too, is split by a buffer just
-# east of the stack for each further band.
+# east of the stack for each further band. The SRAM outputs are buffered
+# beside their pins first, so that their long channel wires are split too,
+# and SRAM inputs far from their driver get a repeater halfway.
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -172,6 +174,64 @@ foreach net [$block getNets] {
   }
 }
 puts "$level: split $split nets across the SRAM bands, $clock_split of them clock nets, with $buffers buffers"
+
+# Repeat every SRAM input whose driver is far along the channel
+# A channel wire of 790 um on Metal2 and Metal3 gave the far A_DIN pins a
+# slew of 0.61 ns at maximum RC, over the macro's 0.6 ns, whatever the
+# driver. A buffer halfway along the channel halves the wire behind each.
+set reach [expr {round($::env(CHANNEL_REPEAT_REACH) * $dbu)}]
+set repeaters 0
+foreach sram $srams {
+  set box [$sram getBBox]
+  set far {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] in [list [lindex $::env(TIE_LO) 0] [lindex $::env(TIE_HI) 0]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set pin [$iterm getBBox]
+    if {abs($dx - [$pin xMin]) + abs($dy - [$pin yMin]) > $reach} {
+      dict lappend far [$net getName] $iterm
+    }
+  }
+  dict for {name iterms} $far {
+    set net [$block findNet $name]
+    set loads {}
+    set xs 0
+    foreach iterm $iterms {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set xs [expr {$xs + [[$iterm getBBox] xMin]}]
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] dx dy
+      }
+    }
+    set pin [[lindex $iterms 0] getBBox]
+    if {[$pin yMax] - [$box yMin] > [$box yMax] - [$pin yMin]} {
+      set y [expr {[$box yMax] + $halo + round(2.0 * $dbu)}]
+    } else {
+      set y [expr {[$box yMin] - $halo - round(6.0 * $dbu)}]
+    }
+    set x [expr {($dx + $xs / [llength $iterms]) / 2}]
+    set buffer [insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net $name -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name channel_repeater -net_name channel_repeat_net]
+    [sta::sta_to_db_inst $buffer] rename channel_repeater_$repeaters
+    incr repeaters
+  }
+}
+puts "$level: $repeaters SRAM input nets repeated halfway along their channel"
 
 global_connect
 detailed_placement

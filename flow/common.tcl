@@ -17,6 +17,7 @@ proc read_physical {} {
 
 # Read the Liberty of one corner
 proc read_timing {corner} {
+  set ::timing_corner $corner
   set name [string toupper $corner]
   foreach lib $::env(LIB_$name) {
     read_liberty $lib
@@ -30,7 +31,58 @@ proc read_timing {corner} {
 proc read_constraints {} {
   puts "$::level: constraints $::env(SDC), mode $::env(SDC_MODE)"
   read_sdc $::env(SDC)
+  set_corner_rc
+}
+
+# Set the wire model of each loaded corner
+#
+# Sign-off times the slow corner with maximum RC and the fast corner with
+# minimum RC, each about 11% from the extraction rules' nominal values. The
+# platform's layer values are nominal, so each corner's resistance and
+# capacitance are scaled by its factor (RC_SCALE_SLOW, RC_SCALE_FAST), and
+# the flow repairs against the wires that sign-off times.
+proc rc_scale {corner} {
+  switch $corner {
+    slow {return $::env(RC_SCALE_SLOW)}
+    fast {return $::env(RC_SCALE_FAST)}
+    default {return 1.0}
+  }
+}
+
+proc set_corner_rc {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {[info exists ::corner_names]} {
+    set corners $::corner_names
+  } else {
+    set corners [list $::timing_corner]
+  }
+  foreach corner $corners {
+    set scale [rc_scale $corner]
+    set option [expr {[info exists ::corner_names] ? [list -corner $corner] : {}}]
+    set scaled 0
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+        set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}] {*}$option
+        incr scaled
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
+        set_wire_rc $kind -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}] {*}$option
+        incr scaled
+      }
+    }
+    if {$scaled != 7} {
+      error "rc: expected 7 layer and wire values in setRC.tcl, read $scaled"
+    }
+    puts "$::level: $corner corner wires at RC x $scale"
+  }
+}
+
+# Scale extracted parasitics from the nominal rules to a corner
+proc scale_extracted {from to} {
+  set factor [expr {[rc_scale $to] / [rc_scale $from]}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
 }
 
 # Open a checkpoint of this level at the slow corner

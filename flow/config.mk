@@ -43,6 +43,11 @@ export TRACK_X := 0.48
 export TRACK_Y := 0.42
 export TIE_SEPARATION := 10
 
+# Wire corners: sign-off times the slow corner at maximum RC and the fast
+# corner at minimum RC, about 11% either side of the rules' nominal values
+export RC_SCALE_SLOW := 1.12
+export RC_SCALE_FAST := 0.88
+
 # Placement and repair
 export SETUP_MARGIN := 0.0
 export TNS_END_PERCENT := 100
@@ -62,12 +67,17 @@ export GRT_ADJUST_METAL2 := 0.65
 export GRT_ADJUST_METAL3 := 0.3
 export GRT_ADJUST_UPPER := 0.15
 export CHANNEL_BUFFER := sg13g2_buf_4
+export CHANNEL_REPEAT_REACH := 500
 export ROUTE_HOLD_MARGIN := 0.1
 export REPAIR_MARGIN := 50
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 30
 export DRT_END_ITERATION := 64
+
+# Timing ECO after routing: repair what misses these margins at maximum and minimum RC
+export ECO_SETUP_MARGIN := 0.03
+export ECO_HOLD_MARGIN := 0.02
 
 # Fill, extraction and stream-out
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -78,8 +88,8 @@ export MAP_FILE := $(PLATFORM_DIR)/sg13g2.map
 
 # Slice
 ifeq ($(LEVEL),tpg_slice)
-export DIE_WIDTH := 1308.00
-export DIE_HEIGHT := 657.72
+export DIE_WIDTH := 1339.68
+export DIE_HEIGHT := 676.62
 export CORE_MARGIN_X := 4.80
 export CORE_MARGIN_Y := 3.78
 export PIN_FILE := flow/tpg_slice.pins
@@ -99,9 +109,9 @@ export SLICE_LIB_TYP := build/tpg_slice/views/tpg_slice_typ.lib
 export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
 export SLICE_GDS := build/tpg_slice/final.gds
 export LEGAL_PAD_SITES := 0
-export SPINE_WIDTH := 200.16
-export STRIP_HEIGHT := 241.92
-export STRIP_WINDOW := 1600.32
+export SPINE_WIDTH := 280.32
+export STRIP_HEIGHT := 423.36
+export STRIP_WINDOW := 1100.16
 export NORTH_GAP := 39.84
 export SLICE_HALO := 4.8
 export PLACE_DENSITY := 0.80
@@ -112,4 +122,8 @@ export TM2_OFFSET := 10.0
 export PIN_FILE := flow/tpg_top.pins
 export MAX_ROUTING_LAYER := TopMetal1
 export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
+# The spine and the strip need more of Metal2 to Metal5 than the slice
+export GRT_ADJUST_METAL2 := 0.4
+export GRT_ADJUST_METAL3 := 0.2
+export GRT_ADJUST_UPPER := 0.1
 endif

@@ -3,6 +3,7 @@
 # Read the Liberty of the slow and the fast corner, each as its own corner
 proc read_corners {} {
   define_corners slow fast
+  set ::corner_names {slow fast}
   foreach corner {slow fast} {
     set name [string toupper $corner]
     foreach lib $::env(LIB_$name) {

@@ -87,6 +87,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
 # Clock the SRAMs from their own branch
 if {[llength $sram_clocks] > 0} {
   attach_sram_clocks
@@ -108,7 +109,7 @@ if {$level eq "tpg_top"} {
   }
   set registers [mean_clock_arrival clk slow]
   foreach pin [get_pins u_slice*/clk] {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     set arrival [sta::time_sta_ui [$path arrival]]
     puts [format "%s: %s arrival %.3f ns, view insertion %.3f ns, sum %.3f ns, top registers %.3f ns" \
       $level [get_full_name $pin] $arrival $insertion [expr {$arrival + $insertion}] $registers]

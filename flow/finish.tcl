@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set start [clock seconds]
 read_corners
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Fill the rows with plain fill cells
 # Decap cells are left out because they break Metal1 spacing next to routed wires.
@@ -25,9 +25,15 @@ save_stage final
 
 # Extract the routed wires
 set step [clock seconds]
+# Nominal RC goes to final.spef, maximum RC for the slow corner and minimum
+# RC for the fast corner to final_slow.spef and final_fast.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
+scale_extracted typ slow
+write_spef $build/final_slow.spef
+scale_extracted slow fast
+write_spef $build/final_fast.spef
 elapsed $step extraction
 
 # Time both corners with the extracted wires
@@ -35,12 +41,12 @@ elapsed $step extraction
 # timed wrongly until then, and before them so that the port budgets count
 # from the extracted clock arrival.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/final_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/final_$corner.spef
 }
 report_parasitic_annotation > $build/reports/final_annotation.rpt
 report_stage final

@@ -217,16 +217,28 @@ if {$level eq "tpg_top"} {
 # Remove rows under the macros and their halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Keep the gap between the north slices free of logic and rails, since no strap reaches it
+# Keep the gap between the north slices, and the columns between them and the
+# die's edges, free of logic and rails. Nothing of the top's belongs there,
+# and a column narrower than a pair of TopMetal1 straps would hold rails that
+# no strap reaches.
 if {$level eq "tpg_top"} {
   set gap_low [expr {round(($die_width - $gap) / 2 * $dbu)}]
   set gap_high [expr {round(($die_width + $gap) / 2 * $dbu)}]
+  set west_end [expr {round(($die_width / 2 - $gap / 2 - $slice_width) * $dbu)}]
+  set east_end [expr {round(($die_width / 2 + $gap / 2 + $slice_width) * $dbu)}]
+  set removed 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= round($north_y * $dbu) && [$box xMin] >= $gap_low && [$box xMax] <= $gap_high} {
+    if {[$box yMin] < round($north_y * $dbu)} {
+      continue
+    }
+    if {([$box xMin] >= $gap_low && [$box xMax] <= $gap_high) || [$box xMax] <= $west_end \
+        || [$box xMin] >= $east_end} {
       odb::dbRow_destroy $row
+      incr removed
     }
   }
+  puts "$level: $removed row segments removed from the north gap and the end columns"
 }
 
 # Keep the global placer near the junction of strip and spine, where the

@@ -162,7 +162,8 @@ foreach {key value} [list router_violations $drc antenna_nets $antennas antenna_
 }
 close $handle
 if {$drc > 0} {
-  puts "$level: WARNING $drc router violations left, see $build/reports/route_drc.rpt"
+  write_db $build/route_failed.odb
+  error "route: $drc router violations left, see $build/reports/route_drc.rpt"
 }
 
 report_stage route

@@ -1,0 +1,141 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/corners.tcl
+set start [clock seconds]
+
+# Extraction changes the database's wires, which detailed routing then
+# refuses (DRT-1010), so the wires are extracted in a session of their own
+if {$::env(ECO_STEP) eq "extract"} {
+  read_db $build/route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  scale_extracted typ slow
+  write_spef $build/eco_slow.spef
+  scale_extracted slow fast
+  write_spef $build/eco_fast.spef
+  elapsed $start "eco extraction"
+  exit
+}
+
+open_corners route 1
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+report_corners eco_before
+
+# Count what misses the stage's margins
+proc misses {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach {side margin} [list max $::env(ECO_SETUP_MARGIN) min $::env(ECO_HOLD_MARGIN)] {
+      foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        if {[get_property $path_end slack] < $margin} {
+          incr count
+        }
+      }
+    }
+  }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  return $count
+}
+
+set before [misses]
+puts "$level: eco $before corner checks or design rules inside the margins"
+if {$before == 0} {
+  save_stage eco
+  elapsed $start eco
+  exit
+}
+
+# Remember every cell's master and place
+set was {}
+foreach inst [$block getInsts] {
+  dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair in place, tracking the changes for the global router
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
+set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Legalize only the new and the resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $was $name] || [lindex [dict get $was $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "eco: $violations placement violations"
+}
+global_connect
+
+# Remove the wires of every net that a new, resized or moved cell touches
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $was $name] && [dict get $was $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$level: eco changed [llength $changed] cells and reroutes [dict size $nets] nets"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Route the changed nets in detail, then repair antennas as the route stage does
+set step [clock seconds]
+set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
+  puts "$level: $antennas antenna nets after the eco's routing, repair round [incr rounds]"
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+  global_connect
+  detailed_route {*}$route_args
+}
+elapsed $step "eco detailed route"
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set drc [drt::detailed_route_num_drvs]
+if {$drc > 0} {
+  write_db $build/eco_failed.odb
+  error "eco: $drc router violations left, see $build/reports/eco_drc.rpt"
+}
+
+# The finish stage extracts and times the result
+report_stage eco
+save_stage eco
+elapsed $start eco
