@@ -270,7 +270,10 @@ if {$level eq "tpg_slice"} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-  judge [expr {$utilization >= 47.0 && $utilization <= 55.0}] [format "utilization %.1f%%, target 52%% (47 to 55 before the clock tree)" $utilization]
+  # 47 to 55% on the placed database, before the clock tree and the repairs;
+  # CHECK_UTILIZATION narrows the band for the routed one
+  lassign [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : {47.0 55.0}}] low high
+  judge [expr {$utilization >= $low && $utilization <= $high}] [format "utilization %.1f%%, target 52%% (%.1f to %.1f at this stage)" $utilization $low $high]
 
   # SRAMs stacked at the south-west, pins north, channels apart
   judge [expr {[llength $macros] == 4}] "four SRAMs ([llength $macros])"

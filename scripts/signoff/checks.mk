@@ -28,7 +28,8 @@ define expect_failure
 endef
 
 .PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing check-flat-timing-fault \
-  check-tm2 check-tm2-fault check-channels check-channels-fault own-checks own-checks-fault
+  check-tm2 check-tm2-fault check-channels check-channels-fault check-outline check-outline-fault \
+  own-checks own-checks-fault
 
 # Scan shift through every chain of a level
 check-scan:
@@ -105,8 +106,27 @@ else
 	@$(call at_top,$@)
 endif
 
+# Slice outline on the routed database: near 2:1, and 52% utilization within a point
+check-outline:
+ifeq ($(LEVEL),tpg_slice)
+	@echo "== tpg_slice: outline and utilization after routing"
+	@CHECK_UTILIZATION="51.0 53.0" scripts/check_targets.sh build/tpg_slice/$(CHECK_STAGE).odb
+else
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc $@
+endif
+
+check-outline-fault:
+ifeq ($(LEVEL),tpg_slice)
+	@echo "== tpg_slice: outline check on a copy with a third of the cells removed"
+	@FAULT_KIND=outline CHECK_ODB=build/tpg_slice/$(CHECK_STAGE).odb FAULT_ODB=build/tpg_slice/fault_outline.odb \
+	  $(OPENROAD) scripts/check_targets_fault.tcl > build/tpg_slice/logs/check_outline_fault.log 2>&1
+	$(call expect_failure,check_targets,CHECK_UTILIZATION="51.0 53.0" scripts/check_targets.sh build/tpg_slice/fault_outline.odb,build/checks/outline_fault.log,^check_targets: FAIL utilization,1)
+else
+	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc $@
+endif
+
 # Every check at every level it applies to, going on after a failure
-OWN_CHECKS := "LEVEL=tpg_slice check-scan" "LEVEL=tpg_top check-scan" "LEVEL=tpg_top check-reset-x" \
+OWN_CHECKS := "LEVEL=tpg_slice check-outline" "LEVEL=tpg_slice check-scan" "LEVEL=tpg_top check-scan" "LEVEL=tpg_top check-reset-x" \
   "LEVEL=tpg_top check-flat-timing" "LEVEL=tpg_top check-tm2" "LEVEL=tpg_slice check-tm2" "LEVEL=tpg_top check-channels"
 
 own-checks own-checks-fault:
