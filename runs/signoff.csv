@@ -1,0 +1,18 @@
+name,figure,value
+tpg_slice,bench_bank_wait_latency_cycles,26
+tpg_slice,bench_crossings_per_kcycle,300
+tpg_slice,bench_cycles,3393
+tpg_slice,bench_latency_cycles,26
+tpg_slice,cell_area_um2,261294
+tpg_slice,core_area_um2,889903
+tpg_slice,die_area_um2,906454
+tpg_slice,excepted_endpoints,2850
+tpg_slice,exceptions,10
+tpg_slice,hold_slack_ns,0.062639
+tpg_slice,max_delays_ns,7.485
+tpg_slice,period_ns,7.485
+tpg_slice,power_mw,19.6432
+tpg_slice,setup_slack_ns,0.412931
+tpg_slice,synth_cells,16415
+tpg_slice,timed_endpoints,8970
+tpg_slice,wire_length_um,1.16559e+06
