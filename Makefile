@@ -13,6 +13,7 @@ VIEWS_FROM ?= place
 MODES := func shift
 
 include flow/config.mk
+CONFIG_FILES := flow/config.mk $(LEVEL_CONFIG)
 
 BUILD_DIR := build/$(LEVEL)
 export LEVEL THREADS SDC SDC_MODE BUILD_DIR PLATFORM_DIR
@@ -62,7 +63,7 @@ SYNTH_SETTINGS := ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO DONT_USE LIB
 
 $(BUILD_DIR)/synth.sha1: $(SLICE_VIEWS) FORCE | $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	@files=$$($(RTL_FILES)) && \
-	echo "$(call settings,$(SYNTH_SETTINGS))" | flow/stamp.sh $@ flow/synth.tcl flow/config.mk $(BLACK_BOX_LIBS) $$files
+	echo "$(call settings,$(SYNTH_SETTINGS))" | flow/stamp.sh $@ flow/synth.tcl $(CONFIG_FILES) $(BLACK_BOX_LIBS) $$files
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha1
 	@echo "== $(LEVEL): synth"
@@ -72,7 +73,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha1
 FLOORPLAN_SETTINGS_tpg_slice := DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y SRAM_CHANNEL SRAM_HALO
 FLOORPLAN_SETTINGS_tpg_top := SPINE_WIDTH STRIP_HEIGHT NORTH_GAP SLICE_HALO STRIP_WINDOW
 FLOORPLAN_SETTINGS := $(FLOORPLAN_SETTINGS_$(LEVEL)) TRACK_X TRACK_Y TIE_SEPARATION SDC_MODE
-FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl flow/common.tcl flow/config.mk \
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl flow/common.tcl $(CONFIG_FILES) \
   $(PIN_FILE) $(SDC)
 ifeq ($(LEVEL),tpg_top)
 FLOORPLAN_INPUTS += $(SLICE_LEF) $(SLICE_LIB_SLOW)
@@ -90,7 +91,7 @@ PDN_SETTINGS_tpg_top := TM2_WIDTH TM2_SPACING TM2_PITCH TM2_OFFSET
 PDN_SETTINGS := $(PDN_SETTINGS_$(LEVEL))
 
 $(BUILD_DIR)/pdn.sha1: $(BUILD_DIR)/floorplan.odb FORCE
-	@echo "$(call settings,$(PDN_SETTINGS))" | flow/stamp.sh $@ $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl flow/config.mk
+	@echo "$(call settings,$(PDN_SETTINGS))" | flow/stamp.sh $@ $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl $(CONFIG_FILES)
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sha1
 	@echo "== $(LEVEL): pdn"
@@ -101,7 +102,7 @@ PLACE_SETTINGS := PLACE_DENSITY SETUP_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTIN
 
 $(BUILD_DIR)/global_place.sha1: $(BUILD_DIR)/pdn.odb FORCE
 	@echo "$(call settings,$(PLACE_SETTINGS))" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/common.tcl flow/config.mk $(SDC)
+	  $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/common.tcl $(CONFIG_FILES) $(SDC)
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.sha1
 	@echo "== $(LEVEL): global_place"
@@ -110,7 +111,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.sha1
 # Repair, detailed placement and timing repair
 $(BUILD_DIR)/place.sha1: $(BUILD_DIR)/global_place.odb FORCE
 	@echo "$(call settings,$(PLACE_SETTINGS))" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/global_place.odb flow/place.tcl flow/common.tcl flow/config.mk $(SDC)
+	  $(BUILD_DIR)/global_place.odb flow/place.tcl flow/common.tcl $(CONFIG_FILES) $(SDC)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sha1
 	@echo "== $(LEVEL): place"
@@ -126,7 +127,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	@STAGE=place python3 flow/image.py 2>&1 | $(call progress,image)
 
 # Stages after placement read both corners, and the top reads the slice's views of both
-BACKEND_INPUTS := flow/corners.tcl flow/common.tcl flow/config.mk $(SDC)
+BACKEND_INPUTS := flow/corners.tcl flow/common.tcl $(CONFIG_FILES) $(SDC)
 ifeq ($(LEVEL),tpg_top)
 BACKEND_INPUTS += $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 endif
@@ -178,7 +179,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha1
 	@$(OPENROAD) flow/finish.tcl 2>&1 | $(call progress,final)
 
 # Stream-out from the final DEF and the cells' layouts, with the slice's own at the top
-GDS_INPUTS := $(BUILD_DIR)/final.odb flow/gds.py flow/config.mk $(CELL_GDS) $(SRAM_GDS) $(MAP_FILE)
+GDS_INPUTS := $(BUILD_DIR)/final.odb flow/gds.py $(CONFIG_FILES) $(CELL_GDS) $(SRAM_GDS) $(MAP_FILE)
 ifeq ($(LEVEL),tpg_top)
 GDS_INPUTS += $(SLICE_GDS) $(SLICE_LEF)
 SLICE_LAYOUT := slice-gds
@@ -211,7 +212,7 @@ views: $(VIEWS)
 $(VIEWS_DIR)/views.sha1: build/tpg_slice/$(VIEWS_FROM).odb FORCE | $(VIEWS_DIR)
 	@test "$(LEVEL)" = tpg_slice || { echo "views: run with LEVEL=tpg_slice" >&2; exit 1; }
 	@echo "VIEWS_FROM=$(VIEWS_FROM) SDC_MODE=$(SDC_MODE)" | flow/stamp.sh $@ \
-	  build/tpg_slice/$(VIEWS_FROM).odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC) $(RCX_RULES)
+	  build/tpg_slice/$(VIEWS_FROM).odb flow/views.tcl flow/common.tcl flow/config.mk flow/config_tpg_slice.mk $(SDC) $(RCX_RULES)
 
 $(VIEWS_DIR)/tpg_slice.lef: $(VIEWS_DIR)/views.sha1
 	@echo "== tpg_slice: abstract"

@@ -86,44 +86,6 @@ export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_std
 export SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_NAME).gds
 export MAP_FILE := $(PLATFORM_DIR)/sg13g2.map
 
-# Slice
-ifeq ($(LEVEL),tpg_slice)
-export DIE_WIDTH := 1339.68
-export DIE_HEIGHT := 676.62
-export CORE_MARGIN_X := 4.80
-export CORE_MARGIN_Y := 3.78
-export PIN_FILE := flow/tpg_slice.pins
-export SRAM_CHANNEL := 41.48
-export SRAM_HALO := 4.8
-export PLACE_DENSITY := 0.62
-export MAX_ROUTING_LAYER := Metal5
-export BLACK_BOX_LIBS :=
-endif
-
-# Top
-ifeq ($(LEVEL),tpg_top)
-export SLICE_NAME := tpg_slice
-export SLICE_LEF := build/tpg_slice/views/tpg_slice.lef
-export SLICE_LIB_SLOW := build/tpg_slice/views/tpg_slice_slow.lib
-export SLICE_LIB_TYP := build/tpg_slice/views/tpg_slice_typ.lib
-export SLICE_LIB_FAST := build/tpg_slice/views/tpg_slice_fast.lib
-export SLICE_GDS := build/tpg_slice/final.gds
-export LEGAL_PAD_SITES := 0
-export SPINE_WIDTH := 280.32
-export STRIP_HEIGHT := 423.36
-export STRIP_WINDOW := 1100.16
-export NORTH_GAP := 39.84
-export SLICE_HALO := 4.8
-export PLACE_DENSITY := 0.80
-export TM2_WIDTH := 4.0
-export TM2_SPACING := 21.2
-export TM2_PITCH := 50.4
-export TM2_OFFSET := 10.0
-export PIN_FILE := flow/tpg_top.pins
-export MAX_ROUTING_LAYER := TopMetal1
-export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
-# The spine and the strip need more of Metal2 to Metal5 than the slice
-export GRT_ADJUST_METAL2 := 0.4
-export GRT_ADJUST_METAL3 := 0.2
-export GRT_ADJUST_UPPER := 0.1
-endif
+# Settings of the level being built
+LEVEL_CONFIG := flow/config_$(LEVEL).mk
+include $(LEVEL_CONFIG)

@@ -89,6 +89,9 @@ save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.select_cell(top.cell_index())
 save.write_context_info = False
+
+# Leave the time stamps out, so that the same database streams to the same bytes
+save.gds2_write_timestamps = False
 output = f"{build}/final.gds"
 layout.write(f"{output}.tmp", save)
 os.replace(f"{output}.tmp", output)
