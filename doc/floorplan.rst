@@ -138,51 +138,82 @@ Top
 Outline
 ~~~~~~~
 
-The top is sized around the slice's abstract (1308.00 x 657.72 um).
+The top is sized around the slice's abstract (1339.68 x 676.62 um) and
+around the routing that its own logic needs (run R10, see below).
 
 =================== =========== ==========================================================
 Dimension           Value       Reason
 =================== =========== ==========================================================
-Spine width         200.16 um   326 south pins at 0.58 um on two layers, plus the code registers
-Strip height        241.92 um   64 rows, so that the sorter fits at the junction (see below)
+Spine width         280.32 um   code and frame buses and the code registers; 200.16 um overflowed
+Strip height        423.36 um   112 rows, so that the strip carries the horizontal wires
 North gap           39.84 um    between u_slice2 and u_slice3, under the 50 um limit
-Die                 2816.16 x   2 x 1308.00 + 200.16, and 2 x 657.72 + 241.92
-                    1557.36 um
+Die                 2959.68 x   2 x 1339.68 + 280.32, and 2 x 676.62 + 423.36
+                    1776.60 um
 =================== =========== ==========================================================
 
 The south slices are flush with the die's corners and leave the spine between
 them. The north slices are moved towards the centre line until the gap
-between them is 39.84 um, which leaves a strip of 80.16 um at the west and
-east ends of the north half. The gap holds no rows, so it carries only
-wires, and the grid needs no strap in it.
+between them is 39.84 um, which leaves a column of 120.24 um at the west and
+east ends of the north half. The gap and the end columns hold no rows, so
+they carry only wires, and the grid needs no strap in them.
 
 ============ ================== =============
 Instance     Origin (um)        Orientation
 ============ ================== =============
 u_slice0     0, 0               R0
-u_slice1     1508.16, 0         MY
-u_slice2     80.16, 899.64      MX
-u_slice3     1428.00, 899.64    R180
+u_slice1     1620.00, 0         MY
+u_slice2     120.24, 1099.98    MX
+u_slice3     1499.76, 1099.98   R180
 ============ ================== =============
 
 Everything the top's logic connects to lies near the die's vertical centre
 line: the slices' pin clusters, the spine and the south pins. Soft placement
-blockages therefore keep the global placer to the central 1600.32 um of the
-strip (``STRIP_WINDOW``) and to the spine, and out of the end columns beside
-the north slices. Repair buffers may still go anywhere. Spread over the
-whole strip, the sorter's select stage once missed by 5.74 ns on a wire that
-crossed the die; kept at the junction, the top places at +0.655 ns. The
-window and the spine hold 518,000 um2 of rows for 313,000 um2 of placed
-cells, about 60%. The strip was first 132.30 um high, which made the sorter
-spread along it, and its comparator inputs missed by 1.0 ns.
+blockages therefore keep the global placer to the central 1100.16 um of the
+strip (``STRIP_WINDOW``) and to the spine. Repair buffers may still go
+anywhere in the strip. Spread over the whole strip, the sorter's select
+stage once missed by 5.74 ns on a wire that crossed the die; kept at the
+junction, the top placed at +0.655 ns (run R05).
+
+The strip's height and the spine's width were set by global routing, judged
+on the placed top with a short global route (5 to 30 iterations) and a
+map of each overflowing cell by region:
+
+=============================================== ============ =========================================
+Strip height, window, spine, Metal2/3/upper     Overflow     Where
+=============================================== ============ =========================================
+241.92, 1600.32, 200.16, 35/70/85% (R05)        110,562      strip (horizontal), junction
+483.84, 1000.32, 200.16, 35/70/85%              6,248        spine (vertical), spilling over slices
+483.84, 1000.32, 200.16, 60/70/85%              1,278        spine
+483.84, 1000.32, 200.16, 70/70/85%              620          spine
+423.36, 1100.16, 280.32, 60/70/85%              457          one column of the strip, Metal5
+423.36, 1100.16, 280.32, 60/80/90%              0            none
+=============================================== ============ =========================================
+
+The trial routes ran on placed databases, without the clock tree and the
+antenna diodes at the slices' pins. The flow's own global route (50
+iterations, run R10) then left 213 cells of overflow at the spine's south
+end, where the 326 south pins were packed within 190 um. Spread over 260 um
+of the spine, they left 42 in one column of the strip, just east of the
+spine. The top now keeps 85% of Metal3 and 95% of the upper layers.
+
+In the first floorplan the strip was 241.92 um high and the logic spread
+along 1600 um of it. The placed nets then needed 1.48 m of horizontal wire
+against about 1.4 m of horizontal track in the window, so the strip could
+not route. A taller strip with a narrower window gives more horizontal
+tracks and shorter horizontal nets. The spine then bound: it carries the
+256 code lanes, the frame bus and the spine's own logic upright, and at
+200.16 um it had about 560 upright tracks with Metal2 at 35%. At 280.32 um
+and with 60% of Metal2, the top routes globally without overflow.
 
 Pins
 ~~~~
 
 The pins are placed from ``flow/tpg_top.pins``. The code bus, the main clock
-and reset and the frame bus leave the south edge within 95 um of the centre
+and reset and the frame bus leave the south edge within 130 um of the centre
 line, in lane order, with Metal2 and Metal4 in turn. The same-layer pitch is
-then 1.17 um. The ring, scan and test pins sit on the west edge at the strip,
+then 1.6 um. Packed within 95 um (1.17 um pitch), the pins and the code
+registers behind them left 213 cells of overflow at the spine's south end
+after the full global route (run R10). The ring, scan and test pins sit on the west edge at the strip,
 on Metal3.
 
 Power grid
@@ -221,39 +252,6 @@ from the centre line. The top's tree must allow for the insertion delay that eac
 slice's timing view gives. ``clk_ring`` enters both levels beside the ring
 pins. The clock gates (``sg13g2_slgcp_1``) come from the RTL of both levels.
 
-Clock tree and routing
-----------------------
-
-The clock tree stage (``flow/cts.tcl``) builds the trees of ``clk`` and
-``clk_ring`` with leaf clusters of at most eight sinks, because the kit's
-Liberty limits every net to a fanout of 8, and splits any tree buffer that
-ends above that limit. The SRAMs are taken off the tree and clocked from a
-branch of their own (``flow/sram_clock.tcl``) that leads the registers' mean
-arrival by ``SRAM_CLOCK_LEAD``, since their read access of 5.15 ns binds the
-read path while their inputs keep slack. The SDC is then read again, so that
-the clocks are propagated and the port budgets count from the mean arrival,
-and setup and hold are repaired at the slow and fast corners
-(``flow/corners.tcl``).
-
-The SRAMs block Metal1 to Metal4, so a net can pass from one channel of the
-stack to the next only around its east end. ``flow/channels.tcl`` moves each
-tie cell beside its SRAM pin and splits every net that reaches more than one
-band of the stack with a buffer east of the stack. The routing stage
-(``flow/route.tcl``) routes globally with adjustments of 0.65 on Metal2,
-``GRT_ADJUST_METAL3`` on Metal3 and 0.15 above, repairs design rules with a
-margin of ``REPAIR_MARGIN`` percent and timing on the global routes, repairs
-antennas with diodes, and routes in detail. At the top it first puts a
-diode beside every slice input and beside every top gate that a slice output
-drives, because the slice's abstract carries no antenna figures. The finish
-stage (``flow/finish.tcl``) places plain fill cells (decap cells break
-Metal1 spacing beside routed wires), writes the DEF, netlist and database,
-and extracts the wires. ``flow/gds.py`` streams the GDS from the DEF and the
-kit's cell and SRAM layouts with KLayout.
-
-The slice routed with no global-routing overflow and no router violations
-(runs R06 and R07). The top's first global route did not converge within
-this state of the flow.
-
 Scan chains
 -----------
 
@@ -283,6 +281,217 @@ Chain    Slice flops     Top flops
 4        46              19
 ======== =============== =================
 
+Clock tree
+----------
+
+Both levels build their trees with the tree builder of OpenROAD from the
+``clk`` and ``clk_ring`` ports. Liberty limits every net to a fanout of 8,
+clock nets included, so the registers are clustered in groups of at most 8
+within 60 um, and the trunk is buffered every 100 um. The builder uses
+``sg13g2_buf_16`` for the root, the trunk and the leaves. It can still leave
+a branch buffer of a gated subtree with 16 loads. The flow then clones that
+buffer on its own input net and shares the loads out by position. Each clock
+gate (``sg13g2_slgcp_1``) gets a subtree of its own, and the builder balances
+the gate against the rest of the tree by that subtree's delay.
+
+In the slice, the four SRAMs are taken off the tree before it is built and
+are clocked from a branch of their own. The SRAM's read access takes 5.15 ns
+at the slow corner and binds the read path, while its address and data inputs
+keep about a nanosecond of slack. The branch therefore leads the registers by
+0.4 ns (``SRAM_CLOCK_LEAD``). It has a root buffer east of the stack and one
+buffer in front of each channel, so that no clock wire has to cross an SRAM.
+The flow taps the register tree for the branch's input at the net whose
+arrival gives that lead, and prints the arrival of each tap that it tries.
+The latencies of the routed slice, from its extracted parasitics, are as
+follows.
+
+=================== ========================= =========================
+Sinks               Slow corner (ns)          Fast corner (ns)
+=================== ========================= =========================
+``clk`` registers   1.30 to 1.55 (1.44)       0.58 to 0.70 (0.65)
+SRAM clock pins     0.96 to 0.98              0.44 to 0.46
+``clk_ring``        0.60 to 0.64              0.27 to 0.29
+=================== ========================= =========================
+
+The figure in parentheses is the median. The slice's timing models carry this
+latency to the top as the ``clk`` pin's clock tree path (1.34 ns at the slow
+corner and 0.62 ns at the fast corner, rising).
+
+At the top, the tree builder treats each slice's ``clk`` pin as a macro sink
+and reads its latency from the slice's timing model. It places the slice pins
+about 1.34 ns ahead of the top's registers at the slow corner, so that the
+slice's own registers and the top's registers see the same clock. The clock
+tree stage prints each slice pin's arrival, the model's latency and the mean
+arrival of the top's registers.
+
+Once the tree is built, the stage sets ``::clock_tree_built`` to 1 and reads
+the constraints again, so that the clocks are propagated and every port
+budget counts from the registers' mean arrival. It then repairs setup and
+hold at the slow and the fast corner, with a hold margin of 0.05 ns, and
+legalizes the new cells.
+
+Routing
+-------
+
+The slice routes its signals on Metal2 to Metal5, with Metal1 used for pin
+access only. The top routes on Metal2 to TopMetal1 and keeps TopMetal2 for its
+power straps. The tracks lie on the cells' grid (0.48 um by 0.42 um on Metal1
+to Metal5). In the slice the global router keeps 35% of Metal2, 70% of Metal3
+and 85% of the upper layers, because a crowded Metal2 slows detailed routing
+most. The top needs more room in its spine and strip, and keeps 60% of
+Metal2, 85% of Metal3 and 95% of the upper layers (see the top's outline).
+
+Wire corners
+~~~~~~~~~~~~
+
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC, 12% above and below the extraction rules' nominal values. The
+flow does the same: every stage that times both corners scales the
+platform's layer resistance and capacitance by ``RC_SCALE_SLOW`` (1.12) at
+the slow corner and ``RC_SCALE_FAST`` (0.88) at the fast corner, and the
+extracted parasitics are scaled alike (``final_slow.spef`` and
+``final_fast.spef``; ``final.spef`` stays nominal). Repaired at nominal RC,
+the slice had read +0.131 ns in the flow and -0.150 ns at sign-off (run
+R06).
+
+SRAM channels
+~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4 and the slice has no signal layer above
+Metal5, so no wire can cross the stack upright. A net can pass from one
+channel to the next only around the stack's east end, and the global router
+does not find that detour by itself. Before global routing, the route stage
+therefore prepares the channels as follows.
+
+#. Every tie cell of an SRAM pin is moved beside that pin (824 cells).
+#. Every SRAM output whose load is more than 150 um away is buffered beside
+   its pin, because the read data pins allow only 0.06 pF (103 outputs).
+#. Every net that reaches more than one band of the stack is split by a
+   buffer just east of the stack, one for each band that its driver is not
+   in. This is mostly the write data bus, which reaches all four SRAMs
+   (64 nets, 193 buffers).
+#. Every SRAM input whose driver is more than ``CHANNEL_REPEAT_REACH``
+   (500 um) away gets a repeater halfway along its channel. Without it, the
+   far end of a 790 um channel wire reached the data input ``A_DIN[0]`` with
+   a slew of 0.61 ns at maximum RC, over the macro's 0.6 ns (91 nets).
+
+The bands are the channels between the SRAMs, the space above the stack and
+the area east of it. The slice's global route went as follows while these
+steps were added.
+
+=================================================== ================
+Global route of the slice                           Overflow
+=================================================== ================
+No preparation, Metal3 at 50%                       8,324
+Tie cells moved, nets split, Metal3 at 50%          548
+All steps, SRAM clock branch, Metal3 at 70%         0
+=================================================== ================
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing must end with no overflow. If any is left, the stage stops,
+writes ``build/LEVEL/route_failed.odb`` and leaves the congested cells in
+``build/LEVEL/reports/route_congestion.rpt``, which you can load into the
+DRC viewer. You judge a change of the floorplan or of the layer adjustments
+there, because detailed routing takes about fifteen times as long.
+
+On the global routes, the stage repairs slew and capacitance with a margin of
+50%, since the routes leave out the coupling that extraction adds, and holds
+every net to a fanout of 8. It repairs setup without removing buffers, so that
+no split net is joined again, and repairs hold with a margin of 0.1 ns, which
+leaves about 0.05 ns once the routes are extracted.
+
+Antennas
+~~~~~~~~
+
+Antenna violations are repaired with ``sg13g2_antennanp`` diodes on the
+global routes (5 iterations, 30% margin on the ratio). After detailed routing
+they are checked again, and each of up to three more rounds of repair is
+followed by another detailed route.
+The slice's abstract carries no antenna figures, so at the top the route
+stage also puts a diode beside every slice input, just outside the halo, and
+beside every top gate that a slice output drives. These diodes are placed
+before global routing.
+
+Timing ECO
+~~~~~~~~~~
+
+Detailed routing moves some paths by a few tens of picoseconds either way
+from their global-route estimate. The ECO stage (``flow/eco.tcl``) extracts
+the routed database at both wire corners in a session of its own, because
+extraction changes the database's wires and the detailed router then refuses
+them (DRT-1010). In a second session it reads those parasitics and counts
+the corners whose worst setup slack is below ``ECO_SETUP_MARGIN`` (0.03 ns)
+or whose worst hold slack is below ``ECO_HOLD_MARGIN`` (0.02 ns), and any
+slew or capacitance miss. With none, it writes the routed database
+unchanged. Otherwise it repairs design rules, setup and hold in place with
+the global router tracking the changes, legalizes only the new and resized
+cells (the others are locked meanwhile), removes the wires of every net that
+such a cell touches, routes those nets globally and then in detail, and
+repairs antennas as the route stage does. On the slice of run R09 the stage
+resized one cell and rerouted three nets, which took the worst setup slack
+at maximum RC from -0.048 ns to +0.053 ns, with the detailed router's pass
+over the whole design taking about three minutes.
+
+Detailed routing, fill and stream-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing runs for at most 64 iterations and must end with no
+violation. The finish stage fills every row with ``sg13g2_fill_*`` cells.
+Decap cells are left out, because they break the Metal1 spacing to routed
+wires. It connects the supplies of every new cell, writes ``final.def``,
+``final.v`` (without fill) and ``final.odb``, and only then extracts the
+parasitics, because extraction drops the router's patches from the database.
+It times both corners with the extracted wires at their RC corners.
+
+The GDS is streamed with KLayout from ``final.def``. The LEF files are given
+with absolute paths, so that no via is lost, and every macro is read as an
+empty cell that the kit's cell and SRAM layouts fill. At the top, the slice's
+own ``final.gds`` fills the slice. Each level names its via cells after
+itself, so that the slice's vias stay apart from the top's. Pins are written
+on datatype 2 and their labels on datatype 25, as the kit's decks read them.
+
+Results
+~~~~~~~
+
+The slice, with 8 threads, in the ``merged`` mode of the constraints:
+
+=========================== ============== ==================================
+Stage                       Run time       Result
+=========================== ============== ==================================
+cts                         32 s           361 tree buffers, 1,396 sinks
+route, global               19 s           no overflow, 31% of the capacity
+route, repair               21 s           no slew, capacitance or fanout miss
+route, antennas             5 s            none left on the global routes
+route, detailed             281 s          no violation
+route, antenna round        about 90 s     2 antenna nets repaired, no violation
+final                       24 s           54.1% of the core, 18,967 cells
+=========================== ============== ==================================
+
+======================== ============ ============
+Slack (ns), extracted    Setup        Hold
+======================== ============ ============
+Slow corner              0.135        0.199
+Fast corner              1.675        0.050
+======================== ============ ============
+
+The slice has 119 antenna diodes and 1.13 m of signal wire. The sign-off
+checks ``placement``, ``antenna``, ``grid``, ``macros`` and ``routing`` pass
+on its final database.
+
+The top has been taken through the clock tree stage, with 731 antenna diodes
+at the slices' pins, but its global route does not converge. The route stage
+was stopped after 40 minutes of rounds in which the global router took the
+non-default rules off one clock net after another. Routed again without those
+rules, with the logic kept to the central 1600 um of the strip, the overflow
+grew from 67,509 after the first pass to 110,562 after 50 iterations, with
+Metal2 at 93% and Metal3 at 90% of their capacity. Most of it lies around the
+junction of strip and spine. With the logic spread over the whole strip, the
+overflow grew from 144,408 to 490,971 in 20 iterations. The top therefore has
+no routed database and no GDS yet, and its floorplan needs more routing room
+between the slices before it can have them.
+
 Building
 --------
 
@@ -297,6 +506,11 @@ floorplan         ``floorplan.odb``      outline, tracks, macros, pins, ties, sc
 pdn               ``pdn.odb``            power grid
 global_place      ``global_place.odb``   scan chains, port buffers, global placement
 place             ``place.odb``          repair, legal placement, setup repair
+cts               ``cts.odb``            clock trees, SRAM clock branch, setup and hold repair
+route             ``route.odb``          channel preparation, global route, repair, antennas, detailed route
+eco               ``eco.odb``            timing ECO on the extracted routed database
+final             ``final.odb``          fill, ``final.def``, ``final.v``, ``final_*.spef``
+gds               ``final.gds``          stream-out with the cells' and SRAMs' layouts
 ================= ====================== ==========================================
 
 You build a level with ``make place LEVEL=tpg_slice`` or ``make place
@@ -306,9 +520,21 @@ takes the slice through global placement and checks it. ``THREADS`` sets the
 thread count of every tool (4 by default), and results repeat exactly for a
 given count.
 
+The stages after placement have targets of the same names (``make cts``,
+``make route``, ``make final`` and ``make gds``). ``make all-levels
+THREADS=8`` builds the slice to its GDS, writes its views from the final
+database (``VIEWS_FROM=final``) and then builds the top to its GDS. The top's
+GDS target streams the slice first. The slice's views that the top reads are
+written from the stage that ``VIEWS_FROM`` names, ``place`` by default, so you
+pass ``VIEWS_FROM=final`` whenever you build the top by hand after the slice
+is routed.
+
 A stage is redone only when the content of its inputs changes. Each stage
 keeps a stamp file (``STAGE.sha1``) with the sha1 of every input and of its
 settings, and the stamp is rewritten only when that content differs. The
-stamp's message names the inputs that changed. Reports go to
+stamp's message names the inputs that changed. The settings of both levels
+are in ``flow/config.mk`` and those of one level in
+``flow/config_tpg_slice.mk`` or ``flow/config_tpg_top.mk``, so that a change
+to the top's settings does not rebuild the slice. Reports go to
 ``build/LEVEL/reports`` and the picture of the placement to
 ``build/LEVEL/place.png``.

@@ -21,7 +21,14 @@ R04    76005c3   tpg_top     place     -5.742       -8.188       not run    not 
 R05    db1c6f3   tpg_top     place     +0.655       0            not run    not run      not run    313,354
 R06    931cd15+  tpg_slice   final     -0.150       -0.572       +0.044     0            0          253,855
 R07    931cd15+  tpg_slice   final     -0.225       -0.997       +0.043     0            0          254,435
+R08    d24dd1d+  tpg_slice   final     +0.054       0            +0.081     0            0          259,800
+R09    d24dd1d+  tpg_slice   final     -0.048 (1)   -0.062 (1)   +0.069 (1) 0            0          260,773
+R10    13e091f   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R10    13e091f   tpg_top     route     not run      not run      not run    213          not run    not recorded
+R11    13e091f+  tpg_top     route     not run      not run      not run    42           not run    not recorded
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
+
+(1) the flow's own report after extraction, where the run was not signed off.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -33,6 +40,8 @@ Records of the runs that decided something:
 - ``r02_top_strip.rst``: the sorter's compare stage and the height of the strip (R02, R03).
 - ``r04_top_junction.rst``: the top's logic kept at the junction (R04, R05).
 - ``r06_slice_signoff.rst``: the slice to GDS and its first full sign-off runs (R06, R07).
+- ``r08_slice_rc_corners.rst``: the slice repaired at the sign-off wire corners, channel repeaters and the timing ECO (R08, R09).
+- ``r10_signoff.rst``: the slice signed off, and the top's floorplan sized by global routing (R10 to R12).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
