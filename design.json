@@ -73,11 +73,12 @@
       "+test=config_phase",
       "+test=alignment",
       "+test=bank_wait",
-      "+test=ties_zero",
+      "+test=ties_zero +seed=2",
       "+test=resets",
       "+test=ring_access",
       "+test=frac_wrap",
-      "+test=fold_range"
+      "+test=fold_range",
+      "+test=detail_carry"
     ]
   },
   "spec": "doc/specification.rst",

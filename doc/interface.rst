@@ -106,8 +106,8 @@ A crossing starts with a cycle in which ``code_valid`` and ``code_first`` are
 both high. That cycle and the next two are its beats 0, 1 and 2, and
 ``code_valid`` must be high in all three. Crossings start at least three
 cycles apart and at most three start in any ten cycles. A ``code_first``
-during beat 1 or 2 of an accepted crossing is ignored, and so is
-``code_valid`` outside a crossing.
+during beat 1 or 2 of a crossing is ignored, whether the crossing is
+accepted or dropped, and so is ``code_valid`` outside a crossing.
 
 After ``rst_n`` the top accepts no crossing until the configuration has been
 copied and has settled (see Configuration). Let edge 1 be the first edge of
@@ -239,7 +239,8 @@ A slice segment ``G[18:0]``:
 18:13     status       sticky misalignment flag, bit ``13+g`` for link g
 ========= ============ ==============================================
 
-Every configuration register and shift stage resets to 0 on ``rst_ring_n``.
+Every configuration register and shift stage resets to 0 on ``rst_ring_n``,
+and ``ring_out`` is 0 while ``rst_ring_n`` is asserted.
 The status flags are synchronized into ``clk_ring`` by two stages, so a
 capture shows a flag that was set at least two ``clk_ring`` cycles before.
 

@@ -72,7 +72,9 @@ The following checks run in every test:
   ``clk_ring``,
 * the status bits shown after a capture match the flags of the model, unless
   a flag changed less than two ``clk_ring`` periods and ten ``clk`` periods
-  before the capture,
+  before the capture. A flag that ``rst_n`` cleared must read as cleared in
+  any capture at least two ``clk_ring`` periods after the clear,
+* ``ring_out`` is 0 one nanosecond after ``rst_ring_n`` falls,
 * ``ring_out`` holds while ``clk_ring`` is high. It is sampled a quarter
   period after each edge, because its latch opens only while the clock is
   low.
@@ -92,7 +94,8 @@ Run                What it covers                                               
                    misaligned, full-scale codes, then single small cells with
                    fraction 1 and the clear bit
 ``ring_reset``     ``rst_ring_n`` alone after one and two updates, and 0 to 8       4,556
-                   cycles after an update
+                   cycles after an update, and while ``clk_ring`` is high with
+                   a 1 in ``R[0]``
 ``config_phase``   an update in each of the ten cycles of the start pattern,        3,900
                    then updates two ``clk_ring`` cycles apart
 ``alignment``      ``rst_n`` at a random tag, a slipped link, link 0 slipped        6,333
@@ -101,21 +104,28 @@ Run                What it covers                                               
                    then two peaks of one slice in every crossing (below)
 ``ties_zero``      all-zero crossings, equal sums, equal codes from different       2,470
                    sums, single peaks, stray beats and random spacing, one
-                   crossing after a pause of 300 cycles
+                   crossing after a pause of 300 cycles. Its stimulus seed
+                   (``+seed=2``) puts a stray ``code_first`` into beat 1 of
+                   the crossing that is dropped in cycle 11 after ``rst_n``
 ``resets``         crossings from cycle 1 and 2 after ``rst_n``, ring commands     25,420
                    at the first edges after ``rst_ring_n``, ``rst_n`` during a
                    ring write, both resets together, ``rst_n`` in
                    ``test_mode``, resets from a random state and at every
-                   cycle after an update or a misaligned crossing
+                   cycle after an update or a misaligned crossing, and
+                   ``rst_n`` 0.5 to 3.2 ns before a ``clk_ring`` edge with a
+                   capture two ring cycles later
 ``ring_access``    all 84 bits written and read back, capture of flags in three     7,333
                    slices, capture after the clear, several commands in one cycle
 ``frac_wrap``      the fraction of each crossing kept across the tag wrap, and      3,955
                    changes in quick succession before a ring reset
 ``fold_range``     every fraction from 1 to 63 on every slice, with peaks of tiny,  20,730
                    small, wide and carry-chain sums in every group (below)
+``detail_carry``   every pair of cell codes whose detail sum carries through 7 or  5,596
+                   more bits (473 pairs, 16 fractions), in every cell, with a
+                   full-scale cell so that the group takes rank 0 or 1
 ================== =============================================================== ========
 
-All eleven runs take about 5 s of processor time together.
+All twelve runs take about 5 s of processor time together.
 
 Read queue schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -277,6 +287,24 @@ reason given.
        second of two included, and a count of the queue's entries over 24,000
        crossings of random legal spacing, all with both requests in one
        slice, never found more than four.
+   * - Other changes that need five requests in a slice's read queue (``tpg_slice_buffer``)
+     - The read order stuck for every entry, and a request allocated to entry 4
+       without ``det_req_valid``, take effect only with five requests queued,
+       which legal traffic does not reach (see the row above).
+   * - A bank read served out of order for entry 1 (``tpg_slice_buffer``)
+     - Some returns come one cycle late, 4 cycles after the request for a
+       first request. The top waits for the latest legal second return, so no
+       frame changes. Only a bench at the slice's ports can see it.
+   * - No reset of ``staged_frac`` in ``tpg_slice_config``
+     - Its clock gate is open in reset, so it loads the ring's fraction anyway,
+       and the top copies the configuration in the first cycle after
+       ``rst_n``, before the first apply.
+   * - No reset of ``this_reading`` of a read queue entry (``tpg_slice_buffer``)
+     - It is loaded from the entry's issue request at the first edge with
+       ``rst_n`` high, and nothing reads it before then.
+   * - Entry 1 of the fraction table written whenever the count is 1 (``tpg_slice_config``)
+     - The fraction in force changes only at the edge where the count
+       changes, so the value written is always the same.
 
 Not covered
 -----------

@@ -314,6 +314,14 @@ module tpg_top_tb;
     end
   end
 
+  // rst_ring_n clears R at once, and ring_out shows R[0]
+  always @(negedge rst_ring_n) begin : ring_out_reset_check
+    #1.0;
+    if (ring_checks && !rst_ring_n && ring_out !== 1'b0) begin
+      report_error($sformatf("ring_out is %b 1 ns after rst_ring_n fell", ring_out));
+    end
+  end
+
   always @(posedge rst_ring_n) begin : ring_release_monitor
     ring_out_samples = 0;
     add_change($realtime, ring_reset_assert_time, 1'b1, '0);
@@ -472,19 +480,27 @@ module tpg_top_tb;
 
   // Crossings, frames and the model, one reset period at a time
 
+  // A crossing sets its flags a few cycles after its beat 2, whereas rst_n clears them at the
+  // exact time it falls
   typedef struct {
     realtime                           at;
+    bit                                exact;
     logic [NumSlices-1:0][NumLinks-1:0] flags;
   } flag_snapshot_t;
 
   flag_snapshot_t flag_history[$];
+  realtime        main_reset_time = 0.0;
 
-  function automatic void add_snapshot(realtime at, logic [NumSlices-1:0][NumLinks-1:0] flags);
+  function automatic void add_snapshot(realtime at, logic [NumSlices-1:0][NumLinks-1:0] flags,
+                                       bit exact);
     flag_snapshot_t snapshot;
     snapshot.at = at;
+    snapshot.exact = exact;
     snapshot.flags = flags;
     flag_history.push_back(snapshot);
   endfunction
+
+  always @(negedge rst_n) main_reset_time = $realtime;
 
   bit           epoch_active = 1'b0;
   bit           epoch_bypass = 1'b0;
@@ -622,7 +638,7 @@ module tpg_top_tb;
     valid = model_accept(epoch_state, offers[offer].data, changes[change].cfg, applied, frame);
     if (valid) epoch_expected.push_back(frame);
     epoch_change.push_back(change);
-    add_snapshot(edge_time[offers[offer].cycle + 2], epoch_state.flags);
+    add_snapshot(edge_time[offers[offer].cycle + 2], epoch_state.flags, 1'b0);
     epoch_stepped++;
   endfunction
 
@@ -763,7 +779,7 @@ module tpg_top_tb;
     if (!rst_n) begin
       if (epoch_active) begin
         close_epoch(cycle);
-        add_snapshot($realtime - period / 2.0, '0);
+        add_snapshot(main_reset_time, '0, 1'b1);
       end
       frame_beat = 0;
       if (cycle > 2 && (frame_valid || frame_first)) begin
@@ -820,20 +836,29 @@ module tpg_top_tb;
     return cycle;
   endfunction
 
-  // A capture must show a flag set at least two clk_ring cycles before it. Flags that
-  // change closer to the capture are left unchecked.
+  // A capture must show a flag set or cleared at least two clk_ring cycles before it. A change
+  // made by a crossing gets ten more clk periods for its pipeline. Flags that change closer to
+  // the capture are left unchecked.
   int status_read_next = 0;
   int status_checked = 0;
   int status_skipped = 0;
 
+  function automatic bit snapshot_settled(int entry, realtime at);
+    realtime margin;
+    margin = 2.0 * RingPeriod + (flag_history[entry].exact ? 0.1 : 10.0 * period);
+    return at - flag_history[entry].at >= margin;
+  endfunction
+
   // Evaluate the reads whose capture the model has passed, one message per wrong capture
   function automatic void check_status_reads(bit final_pass);
-    realtime sure_time;
     realtime at;
+    realtime settled_at;
     bit expected;
     bit uncertain;
     string wrong;
     int capture;
+    int slice;
+    int link;
     while (status_read_next < status_reads.size()) begin
       capture = status_reads[status_read_next].capture;
       at = capture_times[capture];
@@ -844,19 +869,22 @@ module tpg_top_tb;
       wrong = "";
       while (status_read_next < status_reads.size() &&
              status_reads[status_read_next].capture == capture) begin
-        sure_time = at - 2.0 * RingPeriod - 10.0 * period;
+        slice = status_reads[status_read_next].slice;
+        link = status_reads[status_read_next].link;
+
+        // take the newest settled snapshot, then look for a different value after it
         expected = 1'b0;
-        uncertain = 1'b0;
+        settled_at = -1.0;
         foreach (flag_history[entry]) begin
-          if (flag_history[entry].at <= sure_time) begin
-            expected = flag_history[entry].flags[status_reads[status_read_next].slice]
-                                                [status_reads[status_read_next].link];
+          if (snapshot_settled(entry, at) && flag_history[entry].at >= settled_at) begin
+            expected = flag_history[entry].flags[slice][link];
+            settled_at = flag_history[entry].at;
           end
         end
+        uncertain = 1'b0;
         foreach (flag_history[entry]) begin
-          if (flag_history[entry].at > sure_time && flag_history[entry].at <= at &&
-              flag_history[entry].flags[status_reads[status_read_next].slice]
-                                       [status_reads[status_read_next].link] != expected) begin
+          if (flag_history[entry].at > settled_at && flag_history[entry].at <= at &&
+              flag_history[entry].flags[slice][link] != expected) begin
             uncertain = 1'b1;
           end
         end
@@ -865,8 +893,7 @@ module tpg_top_tb;
         end else begin
           status_checked++;
           if (status_reads[status_read_next].observed != expected) begin
-            wrong = {wrong, $sformatf(" slice %0d link %0d", status_reads[status_read_next].slice,
-                                      status_reads[status_read_next].link)};
+            wrong = {wrong, $sformatf(" slice %0d link %0d", slice, link)};
           end
         end
         status_read_next++;
@@ -1068,6 +1095,7 @@ module tpg_top_tb;
       "ring_access": test_ring_access();
       "frac_wrap": test_frac_wrap();
       "fold_range": test_fold_range();
+      "detail_carry": test_detail_carry();
       default: finish_fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -151,7 +151,7 @@
     $display("ring_reset: after two updates");
     ring_write(random_ring());
     wait_cycles(20);
-    ring_shift_in(84'(random_word()), 8);
+    ring_shift_in(84'(fresh_module_id()), 8);
     ring_update_now();
     wait_cycles(30);
     ring_reset(2.0 * RingPeriod);
@@ -163,6 +163,15 @@
       update_then(delay, 1'b0);
       wait_cycles(30);
     end
+
+    // ring_out holds while clk_ring is high, but the reset must clear it at once
+    $display("ring_reset: rst_ring_n while clk_ring is high and ring_out is 1");
+    ring_shift_in({random_word(), random_word(), random_word()} | 84'd1, RingBits);
+    @(posedge clk_ring);
+    #(RingPeriod / 8.0);
+    if (ring_out !== 1'b1) report_error("bench: ring_out is not 1 before the ring reset");
+    ring_reset(2.0 * RingPeriod);
+    wait_cycles(30);
   endtask
 
   // Configuration updates at every phase of the beat pattern
@@ -474,9 +483,15 @@
     start_traffic({3, 3, 4});
   endtask
 
+  // Time from now to the next rising edge of clk_ring
+  function automatic realtime ring_rise_after(realtime at);
+    return RingOffset + RingPeriod * $ceil((at - RingOffset) / RingPeriod) - at;
+  endfunction
+
   task automatic test_resets();
     int glitch_offer;
     int link;
+    realtime lead;
     start_up();
     code_mode = CodesRandom;
     start_traffic({3, 3, 4});
@@ -576,6 +591,29 @@
       main_reset(3);
       repeat (4) @(negedge clk_ring);
       ring_capture_read(14, '0);
+    end
+
+    // Let rst_n fall half a clk cycle or less before a clk_ring edge, so that the flag
+    // synchronizers sample the clear before the next clk edge. The capture two clk_ring cycles
+    // after that edge must show every flag cleared.
+    for (int index = 0; index < 3; index++) begin
+      $display("resets: rst_n just before a clk_ring edge, capture two clk_ring cycles later");
+      wait_cycles(12);
+      for (int slice = 0; slice < NumSlices; slice++) begin
+        glitch_links[slice][random_range(0, 5)] = 1'b1;
+      end
+      glitch_offer = offers.size();
+      wait_offer(glitch_offer);
+      wait_cycles(20);
+      do begin
+        @(negedge clk);
+        lead = ring_rise_after($realtime);
+      end while (lead < 0.5 || lead > period / 2.0 - 0.5);
+      rst_n = 1'b0;
+      wait_cycles(3);
+      rst_n = 1'b1;
+      @(posedge clk_ring);
+      ring_capture_read(RingBits, '0);
     end
 
     // rst_n clears the flags before every sixth mismatch, so each capture shows a new one
@@ -844,4 +882,123 @@
       if (index % 16 == 0) $display("fold_range: %0d fractions applied", index);
     end
     wait_cycles(40);
+  endtask
+
+  // Detail folds with long carries
+
+  // Longest run of bits that pass a carry on in x + y
+  function automatic int carry_run(logic [20:0] x, logic [20:0] y);
+    int longest;
+    int run;
+    longest = 0;
+    run = -1;
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      if (x[bit_index] && y[bit_index]) begin
+        run = 0;
+      end else if (x[bit_index] != y[bit_index] && run >= 0) begin
+        run++;
+        if (run > longest) longest = run;
+      end else begin
+        run = -1;
+      end
+    end
+    return longest;
+  endfunction
+
+  typedef struct packed {
+    logic [6:0] this_code;
+    logic [6:0] next_code;
+  } code_pair_t;
+
+  // Every pair of cell codes whose detail sum carries over seven bits or more under a fraction
+  function automatic void carry_pairs(logic [5:0] frac, output code_pair_t pairs[$]);
+    logic [20:0] value;
+    logic [20:0] term;
+    pairs = {};
+    for (int this_code = 0; this_code < 128; this_code++) begin
+      value = 21'(linearize(7'(this_code)));
+      for (int next_code = 0; next_code < 128; next_code++) begin
+        term = fold(21'd0, 21'(linearize(7'(next_code))), frac);
+        if (carry_run(value, term) >= 7) pairs.push_back({7'(this_code), 7'(next_code)});
+      end
+    end
+  endfunction
+
+  // Queue crossings t and t+1 in which two groups of one slice carry up to three code pairs
+  // each. The fourth cell goes from 0x7F to 0, so the group peaks at t and takes rank 0 or 1
+  // while every other group is zero. Each pair is placed once in each of the four cells.
+  task automatic queue_carry_pairs(int slice, code_pair_t pairs[$]);
+    code_pair_t waiting[NumCells][$];
+    crossing_t peak;
+    crossing_t next;
+    logic [31:0] peak_word;
+    logic [31:0] next_word;
+    int lift;
+    int group;
+    int groups_built;
+    for (int cell_index = 0; cell_index < NumCells; cell_index++) waiting[cell_index] = pairs;
+    groups_built = 0;
+    while (waiting[0].size() + waiting[1].size() + waiting[2].size() + waiting[3].size() > 0) begin
+      peak = '0;
+      next = '0;
+      for (int member = 0; member < 2; member++) begin
+        group = 2 * ((groups_built / 2) % 3) + member;
+        lift = groups_built % NumCells;
+        peak_word = '0;
+        next_word = '0;
+        for (int cell_index = 0; cell_index < NumCells; cell_index++) begin
+          if (cell_index == lift) begin
+            peak_word[7*cell_index +: 7] = 7'h7F;
+          end else if (waiting[cell_index].size() > 0) begin
+            {peak_word[7*cell_index +: 7], next_word[7*cell_index +: 7]} =
+                waiting[cell_index].pop_front();
+          end
+        end
+        peak = with_link_word(peak, slice, group, peak_word);
+        next = with_link_word(next, slice, group, next_word);
+        groups_built++;
+      end
+      code_queue.push_back(peak);
+      code_queue.push_back(next);
+    end
+  endtask
+
+  task automatic test_detail_carry();
+    int fracs[$];
+    code_pair_t pairs[NumSlices][$];
+    code_pair_t found[$];
+    config_t cfg;
+    int total;
+    start_up();
+    code_mode = CodesZero;
+    start_traffic({3, 3, 4});
+
+    for (int frac = 1; frac < 64; frac++) begin
+      carry_pairs(6'(frac), found);
+      if (found.size() > 0) fracs.push_back(frac);
+    end
+    $display("detail_carry: %0d fractions give carries over seven bits or more", fracs.size());
+    if (fracs.size() == 0) report_error("bench: no fraction with long carries");
+
+    // Give each slice its own fraction, four at a time
+    for (int first = 0; first < fracs.size(); first += NumSlices) begin
+      cfg = '0;
+      cfg.module_id = fresh_module_id();
+      total = 0;
+      for (int slice = 0; slice < NumSlices; slice++) begin
+        cfg.frac[slice] = 6'(fracs[(first + slice) % fracs.size()]);
+        carry_pairs(cfg.frac[slice], pairs[slice]);
+        total += pairs[slice].size();
+      end
+      $display("detail_carry: fractions %0d %0d %0d %0d, %0d code pairs", cfg.frac[0], cfg.frac[1],
+               cfg.frac[2], cfg.frac[3], total);
+
+      // let the crossings of the previous fractions drain while these are shifted in
+      ring_shift_in(ring_from_registers(cfg, '0), RingBits);
+      wait_codes_sent();
+      ring_update_now();
+      wait_cycles(20);
+      for (int slice = 0; slice < NumSlices; slice++) queue_carry_pairs(slice, pairs[slice]);
+    end
+    wait_codes_sent();
   endtask

@@ -22,6 +22,8 @@ module tpg_code_input (
   reg          edge_valid;
   reg          edge_first;
   reg          slice_beat1;
+  reg          start_beat1;
+  reg          start_beat2;
 
   // Register the bus at the south edge
   tpg_clock_gate u_edge_gate (
@@ -50,8 +52,18 @@ module tpg_code_input (
     end
   end
 
-  // Start only outside beats 1 and 2 of an accepted crossing
-  assign crossing_start = edge_valid && edge_first && !slice_code_first && !slice_beat1;
+  // Start only outside beats 1 and 2 of a crossing, accepted or dropped
+  assign crossing_start = edge_valid && edge_first && !start_beat1 && !start_beat2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_beat1 <= 1'b0;
+      start_beat2 <= 1'b0;
+    end else begin
+      start_beat1 <= crossing_start;
+      start_beat2 <= start_beat1;
+    end
+  end
 
   wire slice_beat_next = crossing_accept || slice_code_first || slice_beat1;
 
