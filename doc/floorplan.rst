@@ -424,11 +424,13 @@ extraction changes the database's wires and the detailed router then refuses
 them (DRT-1010). In a second session it reads those parasitics and counts
 the corners whose worst setup slack is below ``ECO_SETUP_MARGIN`` (0.03 ns)
 or whose worst hold slack is below ``ECO_HOLD_MARGIN`` (0.02 ns), and any
-slew or capacitance miss. With none, it writes the routed database
-unchanged. Otherwise it repairs design rules, setup and hold in place with
+slew or capacitance miss, and reads the nets of any violation that the route
+stage left (``build/LEVEL/reports/route_drc.rpt``). With none of either, it
+writes the routed database unchanged. Otherwise it repairs design rules, setup and hold in place with
 the global router tracking the changes, legalizes only the new and resized
 cells (the others are locked meanwhile), removes the wires of every net that
-such a cell touches, routes those nets globally and then in detail, and
+such a cell touches and of every net with a violation, routes those nets
+globally and then in detail, and
 repairs antennas as the route stage does. On the slice of run R09 the stage
 resized one cell and rerouted three nets, which took the worst setup slack
 at maximum RC from -0.048 ns to +0.053 ns, with the detailed router's pass
@@ -455,42 +457,38 @@ on datatype 2 and their labels on datatype 25, as the kit's decks read them.
 Results
 ~~~~~~~
 
-The slice, with 8 threads, in the ``merged`` mode of the constraints:
+The slice of run R10 (commit 13e091f), with 8 threads, in the ``merged``
+mode of the constraints:
 
 =========================== ============== ==================================
 Stage                       Run time       Result
 =========================== ============== ==================================
-cts                         32 s           361 tree buffers, 1,396 sinks
-route, global               19 s           no overflow, 31% of the capacity
-route, repair               21 s           no slew, capacitance or fanout miss
-route, antennas             5 s            none left on the global routes
-route, detailed             281 s          no violation
-route, antenna round        about 90 s     2 antenna nets repaired, no violation
-final                       24 s           54.1% of the core, 18,967 cells
+cts                         33 s           setup +0.003 ns, hold +0.050 ns
+route, global               21 s           no overflow
+route, repair               29 s           no slew, capacitance or fanout miss
+route, antennas             6 s            none left on the global routes
+route, detailed             259 s          no violation, 3 antenna nets
+route, antenna round        about 150 s    77 diodes in all, no violation
+eco                         15 s           nothing inside the margins
+final                       26 s           52.1% of the core, 19,524 cells
 =========================== ============== ==================================
 
-======================== ============ ============
-Slack (ns), extracted    Setup        Hold
-======================== ============ ============
-Slow corner              0.135        0.199
-Fast corner              1.675        0.050
-======================== ============ ============
+======================== ================== ==================
+Slack (ns), extracted    Setup              Hold
+======================== ================== ==================
+Slow corner, max RC      +0.057             +0.262
+Fast corner, min RC      +1.645             +0.051
+======================== ================== ==================
 
-The slice has 119 antenna diodes and 1.13 m of signal wire. The sign-off
-checks ``placement``, ``antenna``, ``grid``, ``macros`` and ``routing`` pass
-on its final database.
+The slice has 1.17 m of signal wire. Sign-off passes it in full (run R13).
 
-The top has been taken through the clock tree stage, with 731 antenna diodes
-at the slices' pins, but its global route does not converge. The route stage
-was stopped after 40 minutes of rounds in which the global router took the
-non-default rules off one clock net after another. Routed again without those
-rules, with the logic kept to the central 1600 um of the strip, the overflow
-grew from 67,509 after the first pass to 110,562 after 50 iterations, with
-Metal2 at 93% and Metal3 at 90% of their capacity. Most of it lies around the
-junction of strip and spine. With the logic spread over the whole strip, the
-overflow grew from 144,408 to 490,971 in 20 iterations. The top therefore has
-no routed database and no GDS yet, and its floorplan needs more routing room
-between the slices before it can have them.
+The top (run R14) routes globally without overflow in about 40 s. Its
+detailed route is the longest step: about 21,300 violations after the first
+pass, a few tens after the sixth iteration, with each later iteration taking
+several minutes. The route stage therefore stops after ``DRT_END_ITERATION``
+(10) iterations at the top and leaves up to ``ROUTE_VIOLATIONS_TO_ECO`` (50)
+violations to the ECO stage, which removes the wires of their nets and routes
+them again.
 
 Building
 --------

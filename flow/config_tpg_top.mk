@@ -12,7 +12,7 @@ export STRIP_HEIGHT := 423.36
 export STRIP_WINDOW := 1100.16
 export NORTH_GAP := 39.84
 export SLICE_HALO := 4.8
-export PLACE_DENSITY := 0.80
+export PLACE_DENSITY := 0.65
 export TM2_WIDTH := 4.0
 export TM2_SPACING := 21.2
 export TM2_PITCH := 50.4
@@ -24,3 +24,15 @@ export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
 export GRT_ADJUST_METAL2 := 0.4
 export GRT_ADJUST_METAL3 := 0.15
 export GRT_ADJUST_UPPER := 0.05
+
+# Repair hold on the global routes with less margin than the slice: the code
+# registers at the spine's south end lost 0.135 ns of hold from the tree to
+# the global routes, and 697 buffers for a margin of 0.1 ns overfilled the
+# spine (GRT-0232). The ECO stage repairs what is left after routing.
+export ROUTE_HOLD_MARGIN := 0.05
+
+# Stop detailed routing after 10 iterations and leave up to 50 violations to
+# the ECO stage: the first top route came down to 25 Metal2 spacing and short
+# markers after 6 iterations and kept them for the next 6, at 4.5 minutes each
+export DRT_END_ITERATION := 10
+export ROUTE_VIOLATIONS_TO_ECO := 50

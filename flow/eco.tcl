@@ -43,9 +43,29 @@ proc misses {} {
   return $count
 }
 
+# Find the nets of the router's violations that the route stage left
+set drc_nets {}
+if {[file exists $build/reports/route_drc.rpt]} {
+  set handle [open $build/reports/route_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [lrange $line 1 end] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set drc_nets $name $net
+          }
+        }
+      }
+    }
+  }
+  close $handle
+}
+puts "$level: eco [dict size $drc_nets] nets with router violations"
+
 set before [misses]
 puts "$level: eco $before corner checks or design rules inside the margins"
-if {$before == 0} {
+if {$before == 0 && [dict size $drc_nets] == 0} {
   save_stage eco
   elapsed $start eco
   exit
@@ -104,6 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set nets [dict merge $nets $drc_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

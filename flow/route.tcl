@@ -91,8 +91,9 @@ estimate_parasitics -global_routing
 report_corners route_global
 
 # Repair slew and timing on the global routes
+# Let the repair go on where its buffers crowd a few cells, and count them after
 set step [clock seconds]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 # Hold every net to Liberty's fanout limit, which repair_design reads only
 # from the constraints, and keep a margin on slew and capacitance for the
 # coupling that the global routes leave out
@@ -105,7 +106,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_E
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
+set congested 0
+if {[file exists $build/reports/route_congestion_repair.rpt]} {
+  set handle [open $build/reports/route_congestion_repair.rpt]
+  set congested [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "$level: route_repair $congested congested cells after repair"
 global_connect
 estimate_parasitics -global_routing
 report_corners route_repair
@@ -129,6 +137,7 @@ write_db $build/route_global.odb
 
 # Route in detail
 set step [clock seconds]
+file delete -force $build/reports/route_drc.rpt
 set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
@@ -161,9 +170,13 @@ foreach {key value} [list router_violations $drc antenna_nets $antennas antenna_
   puts $handle "$key $value"
 }
 close $handle
-if {$drc > 0} {
+# Leave the last few violations to the ECO stage, which reroutes their nets
+set to_eco [expr {[info exists ::env(ROUTE_VIOLATIONS_TO_ECO)] ? $::env(ROUTE_VIOLATIONS_TO_ECO) : 0}]
+if {$drc > $to_eco} {
   write_db $build/route_failed.odb
   error "route: $drc router violations left, see $build/reports/route_drc.rpt"
+} elseif {$drc > 0} {
+  puts "$level: route $drc router violations left to the eco stage, see $build/reports/route_drc.rpt"
 }
 
 report_stage route
