@@ -151,9 +151,14 @@ if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
 set drc [drt::detailed_route_num_drvs]
-if {$drc > 0} {
+# Keep a database with a few violations, so that the rest of the flow and
+# sign-off can run on it; sign-off's routing and DRC checks then list them
+set to_keep [expr {[info exists ::env(ROUTE_VIOLATIONS_TO_ECO)] ? $::env(ROUTE_VIOLATIONS_TO_ECO) : 0}]
+if {$drc > $to_keep} {
   write_db $build/eco_failed.odb
   error "eco: $drc router violations left, see $build/reports/eco_drc.rpt"
+} elseif {$drc > 0} {
+  puts "$level: WARNING eco left $drc router violations, see $build/reports/eco_drc.rpt"
 }
 
 # The finish stage extracts and times the result
