@@ -102,23 +102,25 @@ Hand-off views
 --------------
 
 The views are written outside the repository, under ``build/``, and the pin
-order is kept in the repository. At this state of the design the Makefile
-builds the slice's views from its placed database (``make views``). They
-carry estimated wires and ideal clocks, so they serve the top's floorplan
-and placement only. The routed views of both levels are not built yet.
+order is kept in the repository. ``make all-levels`` writes the slice's
+views from its routed database (``VIEWS_FROM=final``), with extracted wires
+and the built clock tree, and builds the top on them (runs R10 to R14).
+``make views`` alone writes them from the placed database, which serves the
+top's floorplan and placement only.
 
-============================ ================= =============================================== ============
+============================ ================= =============================================== ==================
 View                         Level             Where                                           Built
-============================ ================= =============================================== ============
-LEF abstract                 slice             ``build/tpg_slice/views/tpg_slice.lef``         from placement
-Liberty timing model         slice             ``build/tpg_slice/views/tpg_slice_CORNER.lib``  from placement
-Netlist                      slice, top        ``build/LEVEL/synth.v``                         synthesis
+============================ ================= =============================================== ==================
+LEF abstract                 slice             ``build/tpg_slice/views/tpg_slice.lef``         from the routed slice
+Liberty timing model         slice             ``build/tpg_slice/views/tpg_slice_CORNER.lib``  from the routed slice
+SPEF per corner              slice             ``build/tpg_slice/views/tpg_slice_CORNER.spef`` from the routed slice
+Netlist                      slice, top        ``build/LEVEL/synth.v``, ``final.v``            synthesis, final stage
 SDC, per mode                slice, top        ``flow/sdc/LEVEL.sdc`` (``SDC_MODE``)           in the repository
 Port budgets                 slice             ``signoff/tpg_slice.toml``                      in the repository
 Pin order                    slice, top        ``flow/tpg_slice.pins``, ``flow/tpg_top.pins``  in the repository
-GDS, SPEF, routed netlist    slice, top        ``build/LEVEL/``                                not yet
-ECO script                   slice, top        ``eco/``                                        not yet
-============================ ================= =============================================== ============
+GDS, DEF, routed database    slice, top        ``build/LEVEL/final.*``                         final and gds stages
+Timing ECO                   slice, top        ``flow/eco.tcl`` (``make eco``)                 after routing
+============================ ================= =============================================== ==================
 
 The Liberty models are written for the corners ``slow``
 (slow_1p08V_125C), ``typ`` (typ_1p20V_25C) and ``fast`` (fast_1p32V_m40C),

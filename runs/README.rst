@@ -26,9 +26,14 @@ R09    d24dd1d+  tpg_slice   final     -0.048 (1)   -0.062 (1)   +0.069 (1) 0   
 R10    13e091f   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R10    13e091f   tpg_top     route     not run      not run      not run    213          not run    not recorded
 R11    13e091f+  tpg_top     route     not run      not run      not run    42           not run    not recorded
+R12    00084b4   tpg_top     route     not run      not run      not run    0            not run    not recorded
+R13    55c924d   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R14    157f58b   tpg_top     final     +0.072 (1)   0            +0.022 (1) 0            11 shorts  370,047
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
-(1) the flow's own report after extraction, where the run was not signed off.
+(1) the flow's own report after extraction, where the run was not signed
+off or sign-off gives no single figure. Sign-off passed the top's slack at
+every mode and corner in R14.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -42,8 +47,9 @@ Records of the runs that decided something:
 - ``r06_slice_signoff.rst``: the slice to GDS and its first full sign-off runs (R06, R07).
 - ``r08_slice_rc_corners.rst``: the slice repaired at the sign-off wire corners, channel repeaters and the timing ECO (R08, R09).
 - ``r10_signoff.rst``: the slice signed off, and the top's floorplan sized by global routing (R10 to R12).
+- ``r14_top_signoff.rst``: the slice's sign-off at RTL freeze (R13) and the top routed to GDS and signed off (R14).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
-``tpg_slice_place.png`` and ``tpg_top_place.png``, and the routed slice from
-R06, ``tpg_slice_route.png``.
+``tpg_slice_place.png`` and ``tpg_top_place.png``; after routing, from R13
+(slice) and R14 (top): ``tpg_slice_route.png`` and ``tpg_top_route.png``.

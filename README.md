@@ -8,32 +8,41 @@ two, as six 32-bit words per crossing. The main clock is 133.6 MHz (7.485 ns),
 three crossings every ten cycles. The slice `tpg_slice` (six links, four
 64x64 SRAMs) is hardened once and placed four times under `tpg_top`.
 
-![tpg_top after placement](runs/tpg_top_place.png)
+**Status: not signed off.** The slice is signed off: `signoff run` gives
+SIGNOFF PASS on `signoff/tpg_slice.toml` (run R13, commit 55c924d), with its
+figures in `runs/signoff.csv`. The top is routed to GDS (run R14, commit
+157f58b) and meets timing at every mode and corner in sign-off, but its
+sign-off run fails on shorts, the scan inputs of `u_slice0`, two clock pins'
+slew and undecided registers in the RTL comparison, all listed in
+`signoff/pending`. **RTL freeze** is declared at commit 55c924d: from there
+on an RTL change needs a reason from a report, a review or a failing test,
+given in its commit message. The slice outline is frozen at the same commit.
 
-**Status: not signed off.** The RTL, testbench and flow through placement are
-complete at full size at both levels. The slice has been routed to GDS once
-and signed off in full: 26 checks pass, and setup slack (-0.225 ns) and the
-figure record stand open in `signoff/pending` (run R07). The top has not been routed yet, and RTL freeze is not declared.
+![tpg_top after routing](runs/tpg_top_route.png)
 
 ## Targets
 
-Layout figures come from runs R04 (commit 76005c3), R05 (commit db1c6f3) and R07 (the routed slice, working tree after 931cd15), testbench figures from CI at the commit of this README. Runs are
-described in [runs/README.rst](runs/README.rst).
+Figures come from the runs named in the last column, described in
+[runs/README.rst](runs/README.rst): R13 at commit 55c924d (the slice's sign-off
+run), R14 at commit 157f58b (the top's flow and sign-off runs) and R10 at
+13e091f.
+Testbench figures come from CI at the commit of this README.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice routed: -0.225 ns setup, +0.043 ns hold at fast (sign-off); top after placement: +0.655 ns (func), +1.215 ns (shift) | R07, R05 |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice: +0.413 ns setup at maximum RC, +0.063 ns hold at minimum RC; top: setup and hold met at every mode and corner (sign-off), +0.072 ns setup and +0.022 ns hold in the flow; flat: -0.001 ns hold at the fast corner | R13, R14 |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
-| Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R04 |
-| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,974 synthesized, 14,820 without buffers and ties, 2,658 flops | R04 |
-| Slice utilization, cells and SRAMs over the core | 52% | 51.1% after placement, 54.1% after routing | R04, R07 |
-| Slice outline | rectangular, near 2:1 | 1308.00 x 657.72 um, core aspect 2.00 | R04 |
-| Channels between slices without logic | at most 50 um | 39.84 um | R04 |
-| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top not measured | R07 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (a second draw: 27 of 30, 20 of 20) | CI at c787b66 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI at c787b66 |
-| Sign-off at both levels and flat | SIGNOFF PASS | slice: 26 pass, slack and record open; top and flat not run | R07 |
+| Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R10 |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,779 synthesized, 14,618 without buffers and ties, 2,660 flops | R14 |
+| Slice utilization, cells and SRAMs over the core | 52% | 52.0% after routing (462,733 um2 over 889,903 um2) | R13 |
+| Slice outline | rectangular, near 2:1 | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99 | R13 |
+| Channels between slices without logic | at most 50 um | 39.84 um (own check on the routed top) | R14 |
+| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top: passes, fed over its TopMetal2 pins | R13, R14 |
+| Power, workload | | slice 19.64 mW at the typical corner | R13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 29 of 30, 16 of 20 | CI, R13 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI |
+| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on routing, lvs, equiv, rtl, clocks (pending); flat timing: 1 ps hold miss | R13, R14 |
 
 ## Building and testing
 
@@ -58,7 +67,13 @@ Other targets:
 | `make place LEVEL=tpg_slice` | slice through placement, in `build/tpg_slice/` |
 | `make views` | slice abstract and timing views per corner |
 | `make place LEVEL=tpg_top` | top through placement, with the slice as a macro |
-| `make bench` | the eleven testbench runs in Verilator |
+| `make gds LEVEL=tpg_slice` | slice through the clock tree, routing, the timing ECO and fill to its GDS |
+| `make all-levels THREADS=8` | slice to GDS, its views from the routed database, then the top to GDS |
+| `make signoff THREADS=8` | `make all-levels`, then `signoff run` on both levels and the own checks; fails where any fails |
+| `make own-checks` | the project's own scripts (outline, scan shift, four-state reset, flat timing, TopMetal2 spacing, channels) |
+| `make own-checks-fault` | each own script on a faulty copy, which it must reject |
+| `make route-trial LEVEL=tpg_top` | a short global route of the placed top, its overflow summed by region |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make -f tb/bench.mk model-check` | hand-computed cases against the reference model |
 
 ## Documents
@@ -72,9 +87,18 @@ Other targets:
 
 ## Open items
 
-- Slice: setup slack after routing (`signoff/pending`),
-  utilization of 54.0% after routing against the 52% target, and the outline
-  to freeze.
-- Top: clock tree, routing, GDS and the full sign-off run; flat timing and the
-  project's scripts on routed data; IR drop of the whole.
+- Top: 11 shorts. South pins on Metal2 that lie under a TopMetal1 strap
+  touch the Metal2 pads of the VSS via stacks at the die's edge, so the pin
+  order must skip the strap columns. One short between a clock net and a
+  signal net in the spine is left by the router. Both also fail LVS.
+- Top: `u_slice0/scan_in` is driven by the top's scan segment, which the RTL
+  does not have, so equivalence and the RTL comparison fail on those five
+  inputs. The top's segment is to move after `u_slice3`.
+- Top: 88 of the sorter's registers are undecided in the RTL comparison.
+- Top: two clock pins behind the code registers' gate see 192 ps of slew at
+  the typical corner (limit 150 ps).
+- Flat timing: 1 ps of hold missing at the fast corner on `code_data[153]`.
+- The top's figures are not yet in `runs/signoff.csv`.
 - The late change (parity check of detail reads) is not built.
+
+See `signoff/pending` and [runs/r14_top_signoff.rst](runs/r14_top_signoff.rst).
