@@ -93,9 +93,9 @@ Ports                                                Clock        ``func``      
 ==================================================== ============ ================ ================
 
 Scan ports take 40% of their clock period. Note that ``scan_out[k]`` leaves
-slice 3's lockup latch on the falling edge, 20 ns into a shift period, so the
-40% budget leaves 3.75 ns for the latch, the wire from ``u_slice3`` to the
-west edge and the output buffer.
+the top's lockup latch on the falling edge, 20 ns into a shift period, so the
+40% budget leaves 3.75 ns for the latch, the wire to the west edge and the
+output buffer. ``scan_in[k]`` feeds the first flop of ``u_slice0`` directly.
 
 Slice
 ~~~~~
@@ -211,15 +211,16 @@ to ``clk``                                                                  pass
 the same from ``clk`` to ``clk_ring``            slice    all               the sticky flags pass two-stage synchronizers
 the same from ``rst_n`` and ``rst_ring_n``       both     all               asynchronous resets, released through two-stage
                                                                             synchronizers or bypassed in ``shift``
-``set_false_path -to`` the slices'               top      ``func``,         the hops launch on the falling edge and cross the
-``scan_in`` pins and the ``scan_out`` ports               ``merged``        die, and ``scan_en`` at 0 means that no scan input
-                                                                            is captured
+``set_false_path`` to the ``scan_in`` pins of    top      ``func``,         the hops launch on the falling edge and cross the
+``u_slice1`` to ``u_slice3``, through                     ``merged``        die, and ``scan_en`` at 0 means that no scan input
+``u_slice3/scan_out`` and to the ``scan_out``                               is captured
+ports
 ================================================ ======== ================= ====================================================
 
 No exception uses clock groups or a full false path between the clocks,
 because that would drop the bound on the crossings. The top has no bound
 from ``clk`` to ``clk_ring``, because none of its own paths runs that way.
-The false path to the slices' ``scan_in`` pins also covers the hop from the
+The false path through ``u_slice3/scan_out`` also covers the hop into the
 top's own segment, which lies inside ``clk``. It holds because no flop
 captures its scan input while ``scan_en`` is 0: the scan flop
 (sg13g2_sdfrbpq_1) takes ``D`` whenever its ``SCE`` is low, and the floorplan

@@ -210,11 +210,17 @@ Pins
 
 The pins are placed from ``flow/tpg_top.pins``. The code bus, the main clock
 and reset and the frame bus leave the south edge within 130 um of the centre
-line, in lane order, with Metal2 and Metal4 in turn. The same-layer pitch is
-then 1.6 um. Packed within 95 um (1.17 um pitch), the pins and the code
-registers behind them left 213 cells of overflow at the spine's south end
-after the full global route (run R10). The ring, scan and test pins sit on the west edge at the strip,
-on Metal3.
+line, in lane order, with Metal2 and Metal4 in turn. Packed within 95 um
+(1.17 um pitch), the pins and the code registers behind them left 213 cells
+of overflow at the spine's south end after the full global route (run R10).
+
+The TopMetal1 straps run to the south edge, and the via stacks that join them
+to the edge row's VSS rail have pads on Metal2 to Metal5 at the die's edge.
+Pins spread evenly over the whole 260 um shorted to those pads in run R14, so
+the pins now keep 1.5 um clear of every strap column (``PIN_STRAP_CLEARANCE``).
+Five columns fall within the group, which leaves 225 um for the 326 pins, a
+same-layer pitch of 1.38 um. The ring, scan and test pins sit on the west edge
+at the strip, on Metal3.
 
 Power grid
 ~~~~~~~~~~
@@ -268,8 +274,13 @@ stage follows its first stage, so that the first stage feeds only the next
 flop and never ends a chain. Each chain ends on a lockup latch
 (``sg13g2_dllrq_1``, open while its clock is low, reset tied off) named
 ``scan_lockup_K``. In the slice the latch drives ``scan_out[K]`` in place of
-the RTL's tie. At the top it drives ``u_slice0/scan_in[K]``, so that chain K
-passes the top's flops and then slices 0 to 3.
+the RTL's tie. At the top, chain K enters ``u_slice0`` straight from
+``scan_in[K]``, passes slices 0 to 3 as the RTL joins them, and then the top's
+own flops, whose latch drives ``scan_out[K]``. Every slice pin thus keeps the
+connection that the RTL gives it, and only the top's ``scan_out`` ports
+change, which the equivalence check allows. With the top's segment first, the
+latch drove ``u_slice0/scan_in[K]``, and equivalence failed on those five
+pins (run R14).
 
 ======== =============== =================
 Chain    Slice flops     Top flops

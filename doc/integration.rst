@@ -150,7 +150,7 @@ Scan
 Every flip-flop is a scan flop. The block has five chains, with their
 inputs and outputs on ``scan_in[4:0]`` and ``scan_out[4:0]``. Chains 0 to 3
 are clocked by ``clk`` and chain 4 by ``clk_ring``. Each chain runs through
-the top's own segment and then through slices 0 to 3, with a lockup latch at
+slices 0 to 3 and then through the top's own segment, with a lockup latch at
 each partition's output.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at

@@ -365,8 +365,8 @@ Scan
 ----
 
 Every flip-flop is a scan flop. Each partition has four chains on ``clk``
-and one on ``clk_ring``. At the top, chain k runs through the top's own
-segment and then slices 0 to 3. Each partition's scan outputs and
+and one on ``clk_ring``. At the top, chain k runs through slices 0 to 3 and
+then the top's own segment. Each partition's scan outputs and
 ``ring_out`` are launched from a latch open while their clock is low. In
 ``shift`` mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. In the RTL the scan outputs are tied low, and the flow stitches the

@@ -282,8 +282,8 @@ Test and clock gating
 
 Every flip-flop is a scan flop (``sg13g2_sdfrbpq_1``). Each partition has
 four chains on ``clk`` and one on ``clk_ring``, and no chain crosses between
-clocks. At the top, chain ``k`` runs through the top's own segment and then
-through slices 0 to 3. The RTL ties the scan outputs low, and the flow
+clocks. At the top, chain ``k`` runs through slices 0 to 3 and then through
+the top's own segment, so that every slice pin keeps its RTL connection. The RTL ties the scan outputs low, and the flow
 stitches the chains.
 
 Each partition launches its ``scan_out`` bits and ``ring_out`` from a lockup

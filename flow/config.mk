@@ -79,6 +79,13 @@ export DRT_END_ITERATION := 64
 export ECO_SETUP_MARGIN := 0.03
 export ECO_HOLD_MARGIN := 0.02
 
+# Router violations that the route and ECO stages may leave to sign-off, and
+# the clock pins' slew limit at the slow corner (none when empty). Both are
+# set here for every level, so that a level's own values never reach another
+# level's build through the environment.
+export ROUTE_VIOLATIONS_TO_ECO := 0
+export CLOCK_SLEW_LIMIT :=
+
 # Fill, extraction and stream-out
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -13,11 +13,17 @@ export STRIP_WINDOW := 1100.16
 export NORTH_GAP := 39.84
 export SLICE_HALO := 4.8
 export PLACE_DENSITY := 0.65
+export TM1_WIDTH := 4.0
+export TM1_SPACING := 46.4
+export TM1_PITCH := 100.8
+export TM1_OFFSET := 20.0
 export TM2_WIDTH := 4.0
 export TM2_SPACING := 21.2
 export TM2_PITCH := 50.4
 export TM2_OFFSET := 10.0
 export PIN_FILE := flow/tpg_top.pins
+# South pins keep this far from the TopMetal1 straps' columns
+export PIN_STRAP_CLEARANCE := 1.5
 export MAX_ROUTING_LAYER := TopMetal1
 export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
 # The spine and the strip need more of Metal2 to Metal5 than the slice
@@ -36,3 +42,13 @@ export ROUTE_HOLD_MARGIN := 0.05
 # markers after 6 iterations and kept them for the next 6, at 4.5 minutes each
 export DRT_END_ITERATION := 10
 export ROUTE_VIOLATIONS_TO_ECO := 50
+
+# Repair hold after routing with more margin than the slice: flat timing, with
+# resistance and capacitance both scaled at the fast corner, read 1 ps less
+# hold on the code inputs than sign-off did after a margin of 0.02 ns
+export ECO_HOLD_MARGIN := 0.04
+
+# Hold the clock pins to 0.165 ns of slew at the slow corner, which keeps
+# them under sign-off's 150 ps at the typical corner: two pins behind the
+# code registers' clock gate reached 192 ps there after the first route
+export CLOCK_SLEW_LIMIT := 0.165

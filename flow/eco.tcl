@@ -43,6 +43,86 @@ proc misses {} {
   return $count
 }
 
+# Clock pins whose slew at the slow corner is over the level's clock slew
+# limit, with the nets that feed them; none where the level sets no limit
+proc clock_slew_misses {} {
+  if {$::env(CLOCK_SLEW_LIMIT) eq ""} {
+    return {}
+  }
+  set misses {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+        dict lappend misses [$net getName] [format "%s %.3f" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  return $misses
+}
+
+# Strengthen the driver of each clock net with a pin over the limit: a tree
+# buffer takes the next size of the tree's list, and any other driver, such
+# as a clock gate, gets the list's largest buffer at the centre of its loads
+proc repair_clock_slew {misses} {
+  set sizes $::env(CTS_BUFFERS)
+  set db [ord::get_db]
+  set resized 0
+  set inserted 0
+  dict for {name pins} $misses {
+    set net [$::block findNet $name]
+    puts "$::level: eco clock slew on $name: [join $pins {, }]"
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "$::level: WARNING eco clock net $name is driven from a port, and its slew is the driver's outside"
+      continue
+    }
+    set inst [$driver getInst]
+    set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$at >= 0 && $at < [llength $sizes] - 1} {
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$at + 1}]]]
+      incr resized
+      continue
+    }
+    if {$at >= 0} {
+      error "eco: clock net $name is over the slew limit behind the largest tree buffer"
+    }
+    set buffer [odb::dbInst_create $::block [$db findMaster [lindex $sizes end]] ${name}_slew_buffer]
+    set buffered [odb::dbNet_create $::block ${name}_slew]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+  puts "$::level: eco clock slew: $resized tree buffers resized, $inserted buffers inserted"
+}
+
 # Find the nets of the router's violations that the route stage left
 set drc_nets {}
 if {[file exists $build/reports/route_drc.rpt]} {
@@ -64,8 +144,9 @@ if {[file exists $build/reports/route_drc.rpt]} {
 puts "$level: eco [dict size $drc_nets] nets with router violations"
 
 set before [misses]
-puts "$level: eco $before corner checks or design rules inside the margins"
-if {$before == 0 && [dict size $drc_nets] == 0} {
+set slew_misses [clock_slew_misses]
+puts "$level: eco $before corner checks or design rules inside the margins, [dict size $slew_misses] clock nets over the slew limit"
+if {$before == 0 && [dict size $drc_nets] == 0 && [dict size $slew_misses] == 0} {
   save_stage eco
   elapsed $start eco
   exit
@@ -82,6 +163,7 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -start_incremental
+repair_clock_slew $slew_misses
 set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
@@ -153,7 +235,7 @@ if {![design_is_routed]} {
 set drc [drt::detailed_route_num_drvs]
 # Keep a database with a few violations, so that the rest of the flow and
 # sign-off can run on it; sign-off's routing and DRC checks then list them
-set to_keep [expr {[info exists ::env(ROUTE_VIOLATIONS_TO_ECO)] ? $::env(ROUTE_VIOLATIONS_TO_ECO) : 0}]
+set to_keep $::env(ROUTE_VIOLATIONS_TO_ECO)
 if {$drc > $to_keep} {
   write_db $build/eco_failed.odb
   error "eco: $drc router violations left, see $build/reports/eco_drc.rpt"

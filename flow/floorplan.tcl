@@ -34,6 +34,49 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Free stretches of an edge between FROM and TO, in microns along it
+#
+# At the top the TopMetal1 straps reach the die's edge, and the via stacks
+# that join them to the edge row's rail have pads on every lower layer. Pins
+# on the north and south edges keep out of those columns by the clearance.
+proc free_stretches {edge from to} {
+  if {$::level ne "tpg_top" || $edge ni {north south}} {
+    return [list [list $from $to]]
+  }
+  set clearance $::env(PIN_STRAP_CLEARANCE)
+  set column [expr {($::env(TM1_WIDTH) + $::env(TM1_SPACING))}]
+  set stretches {}
+  set start $from
+  for {set index 0} {$::env(TM1_OFFSET) + $index * $column < $to} {incr index} {
+    set low [expr {$::env(TM1_OFFSET) + $index * $column - $clearance}]
+    set high [expr {$::env(TM1_OFFSET) + $index * $column + $::env(TM1_WIDTH) + $clearance}]
+    if {$high <= $start} {
+      continue
+    }
+    if {$low > $start} {
+      lappend stretches [list $start $low]
+    }
+    set start $high
+  }
+  if {$start < $to} {
+    lappend stretches [list $start $to]
+  }
+  return $stretches
+}
+
+# Position of the free stretches' point at a distance along their joined length
+proc along_stretches {stretches distance} {
+  foreach stretch $stretches {
+    lassign $stretch low high
+    if {$distance <= $high - $low} {
+      return [list [expr {$low + $distance}] $low]
+    }
+    set distance [expr {$distance - ($high - $low)}]
+  }
+  lassign [lindex $stretches end] low high
+  return [list $high $low]
+}
+
 # Place the pins of a pin order file
 #
 # A line "side EDGE FROM TO LAYER..." opens a group. Its pins are spread
@@ -107,14 +150,23 @@ proc place_pin_file {file} {
     set layers [lindex $group 1]
     set names [lindex $group 2]
     set count [llength $names]
-    set spacing [expr {double($to - $from) / $count}]
     set centre [expr {$edge in {north south} ? $die_width / 2 : $die_height / 2}]
+    set stretches [free_stretches $edge [expr {$centre + $from}] [expr {$centre + $to}]]
+    set free 0.0
+    foreach stretch $stretches {
+      set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}]
+    }
+    set spacing [expr {$free / $count}]
     set used {}
     for {set index 0} {$index < $count} {incr index} {
       set name [lindex $names $index]
       set layer [lindex $layers [expr {$index % [llength $layers]}]]
       set pitch [um [[$tech findLayer $layer] getPitch]]
-      set along [snap [expr {$centre + $from + ($index + 0.5) * $spacing}] $pitch]
+      lassign [along_stretches $stretches [expr {($index + 0.5) * $spacing}]] point low
+      set along [snap $point $pitch]
+      if {$along < $low && $low > $centre + $from} {
+        set along [expr {$along + $pitch}]
+      }
       if {[dict exists $used $layer $along]} {
         error "pins: $name and [dict get $used $layer $along] share a track on $layer, widen the group"
       }
@@ -128,7 +180,8 @@ proc place_pin_file {file} {
       place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
         -force_to_die_boundary -placed_status
     }
-    puts "$::level: placed $count pins on the $edge edge from $from to $to um"
+    puts [format "%s: placed %d pins on the %s edge from %s to %s um, %.1f um of it free of straps" \
+      $::level $count $edge $from $to $free]
   }
 }
 

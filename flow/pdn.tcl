@@ -41,7 +41,8 @@ if {$level eq "tpg_top"} {
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
   add_pdn_stripe -grid core -layer Metal5 -width 1.60 -spacing 28.64 -pitch 60.48 -offset 6.0
-  add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -spacing 46.40 -pitch 100.80 -offset 20.0
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -spacing $::env(TM1_SPACING) \
+    -pitch $::env(TM1_PITCH) -offset $::env(TM1_OFFSET)
   add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TM2_WIDTH) -spacing $::env(TM2_SPACING) \
     -pitch $::env(TM2_PITCH) -offset $::env(TM2_OFFSET) -extend_to_boundary
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}

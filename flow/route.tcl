@@ -171,7 +171,7 @@ foreach {key value} [list router_violations $drc antenna_nets $antennas antenna_
 }
 close $handle
 # Leave the last few violations to the ECO stage, which reroutes their nets
-set to_eco [expr {[info exists ::env(ROUTE_VIOLATIONS_TO_ECO)] ? $::env(ROUTE_VIOLATIONS_TO_ECO) : 0}]
+set to_eco $::env(ROUTE_VIOLATIONS_TO_ECO)
 if {$drc > $to_eco} {
   write_db $build/route_failed.odb
   error "route: $drc router violations left, see $build/reports/route_drc.rpt"

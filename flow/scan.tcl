@@ -124,39 +124,53 @@ proc cut_chains {flops count} {
   return $chains
 }
 
-# Net that a chain's lockup latch drives: the scan_out port of a slice, whose
-# tie from the RTL is removed, or the first slice's scan_in pin at the top
-proc chain_sink {chain} {
+# Net that a chain starts from: the scan_in port of a slice, or at the top
+# the last slice's scan_out pin, which the top's segment follows. With the
+# top's flops after the slices, every slice pin keeps its RTL connection and
+# only the top's scan_out ports change.
+proc chain_source {chain} {
   if {$::level eq "tpg_slice"} {
-    set out [port_net "scan_out\[$chain\]"]
-    foreach iterm [$out getITerms] {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      set loads 0
-      foreach other [$driver getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        }
-      }
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]] && $loads == 0} {
-        odb::dbInst_destroy $driver
-      }
-    }
+    return [port_net "scan_in\[$chain\]"]
+  }
+  set net [[[$::block findInst u_slice3] findITerm "scan_out\[$chain\]"] getNet]
+  set port [$::block findBTerm "scan_out\[$chain\]"]
+  if {$net eq "NULL" || [$port getNet] ne $net} {
+    error "scan: u_slice3/scan_out\[$chain\] does not drive the port scan_out\[$chain\]"
+  }
+  $port disconnect
+  $port connect [odb::dbNet_create $::block scan_top_out_$chain]
+  return $net
+}
+
+# Net that a chain's lockup latch drives: the scan_out port, whose tie from
+# the slice's RTL is removed
+proc chain_sink {chain} {
+  set out [port_net "scan_out\[$chain\]"]
+  if {$::level eq "tpg_top"} {
     return $out
   }
-  set pin [[$::block findInst u_slice0] findITerm "scan_in\[$chain\]"]
-  $pin disconnect
-  set out [odb::dbNet_create $::block scan_top_out_$chain]
-  $pin connect $out
+  foreach iterm [$out getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    set loads 0
+    foreach other [$driver getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      }
+    }
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]] && $loads == 0} {
+      odb::dbInst_destroy $driver
+    }
+  }
   return $out
 }
 
 # Stitch the chains by location and end each on a lockup latch
 #
 # Chains 0 to 3 share the clk flops, chain 4 takes the clk_ring flops. Each
-# chain starts at scan_in[k] and ends on a latch that is open while its clock
-# is low, which drives the chain's sink.
+# chain starts at its source and ends on a latch that is open while its clock
+# is low, which drives scan_out[k].
 proc stitch_scan_chains {flop_master latch_master tie} {
   set db [ord::get_db]
   set band [expr {10 * [[[lindex [$::block getRows] 0] getSite] getHeight]}]
@@ -185,7 +199,7 @@ proc stitch_scan_chains {flop_master latch_master tie} {
     if {[llength $members] == 0} {
       error "scan: chain $chain has no flops"
     }
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [chain_source $chain]
     set index 0
     foreach inst $members {
       [$inst findITerm SCD] connect $previous

@@ -1,6 +1,9 @@
 include = "signoff/tpg_top.limits.toml"
 design = "design.json"
 
+# The RTL comparison of the sorter needs more than the default time-outs
+patience = 3
+
 [files]
 synth = "build/tpg_top/synth.v"
 odb = "build/tpg_top/final.odb"

@@ -124,7 +124,9 @@ set_max_delay 7.485 -ignore_clock_latency -to [get_pins {u_slice*/rst_n u_slice*
 if {$sdc_mode ne "shift"} {
   # Cut the scan hops between partitions and to the scan outputs outside shift.
   # They launch from lockup latches on the falling edge and cross the die, and
-  # scan_en holds them unused in function.
-  set_false_path -to [get_pins {u_slice*/scan_in*}]
+  # scan_en holds them unused in function. The chains enter u_slice0 straight
+  # from the scan_in ports, which stay timed, so that the flow repairs their hold.
+  set_false_path -to [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
+  set_false_path -through [get_pins {u_slice3/scan_out*}]
   set_false_path -to [get_ports scan_out*]
 }
