@@ -243,7 +243,7 @@ check-targets-fault: $(BUILD_DIR)/global_place.odb
 	@CHECK_ODB=$(BUILD_DIR)/global_place.odb FAULT_ODB=$(BUILD_DIR)/fault_targets.odb \
 	  $(OPENROAD) scripts/check_targets_fault.tcl > $(BUILD_DIR)/logs/check_targets_fault.log 2>&1
 	@scripts/check_targets.sh $(BUILD_DIR)/fault_targets.odb > $(BUILD_DIR)/logs/check_targets_fault.txt || true
-	@if grep 'FAIL.*orientation R0' $(BUILD_DIR)/logs/check_targets_fault.txt; then \
+	@if grep -E 'FAIL.*orientation.* R0' $(BUILD_DIR)/logs/check_targets_fault.txt; then \
 	  echo "check_targets: the faulty copy is rejected"; \
 	else \
 	  echo "check_targets: FAIL the faulty copy passed"; exit 1; \

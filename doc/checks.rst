@@ -24,6 +24,8 @@ targets read them and never start the flow. Work files go to ``build/checks/``.
 ======================== ============== =========================================================
 Target                   Level          What it runs
 ======================== ============== =========================================================
+``check-outline``        slice          utilization and aspect of the routed slice
+``check-targets``        ``LEVEL``      floorplan and scan targets (run on the slice in CI)
 ``check-scan``           ``LEVEL``      scan shift simulation of the level's netlist
 ``check-reset-x``        top            reset simulation on the RTL, then on the netlists
 ``check-flat-timing``    top            flat timing in both modes at both corners

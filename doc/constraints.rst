@@ -224,8 +224,9 @@ The false path through ``u_slice3/scan_out`` also covers the hop into the
 top's own segment, which lies inside ``clk``. It holds because no flop
 captures its scan input while ``scan_en`` is 0: the scan flop
 (sg13g2_sdfrbpq_1) takes ``D`` whenever its ``SCE`` is low, and the floorplan
-and scan target check (``make check-targets``, run in CI) traces the ``SCE``
-pin of every scan flop and clock gate back to the ``scan_en`` port.
+and scan target check (``make check-targets``, run on the slice in CI and on
+the top by ``make own-checks``) traces the ``SCE`` pin of every scan flop and
+clock gate back to the ``scan_en`` port.
 
 Sign-off configuration
 ----------------------

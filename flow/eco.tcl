@@ -69,8 +69,9 @@ proc clock_slew_misses {} {
 }
 
 # Strengthen the driver of each clock net with a pin over the limit: a tree
-# buffer takes the next size of the tree's list, and any other driver, such
-# as a clock gate, gets the list's largest buffer at the centre of its loads
+# buffer takes the next size of the tree's list, and the largest tree buffer
+# or any other driver, such as a clock gate, gets the list's largest buffer
+# at the centre of its loads, which also halves a long wire
 proc repair_clock_slew {misses} {
   set sizes $::env(CTS_BUFFERS)
   set db [ord::get_db]
@@ -98,9 +99,6 @@ proc repair_clock_slew {misses} {
       $inst swapMaster [$db findMaster [lindex $sizes [expr {$at + 1}]]]
       incr resized
       continue
-    }
-    if {$at >= 0} {
-      error "eco: clock net $name is over the slew limit behind the largest tree buffer"
     }
     set buffer [odb::dbInst_create $::block [$db findMaster [lindex $sizes end]] ${name}_slew_buffer]
     set buffered [odb::dbNet_create $::block ${name}_slew]

@@ -190,17 +190,20 @@ for {set index 0} {$index < 5} {incr index} {
   judge [expr {$clocks eq $wanted_clock}] "chain $index flops clocked by {$clocks}, target $wanted_clock"
   set own 0
   set blocks {}
+  set own_before_blocks 0
   foreach inst $chain {
     if {[[$inst getMaster] isBlock]} {
       lappend blocks [$inst getName]
+      set own_before_blocks $own
     } else {
       incr own
     }
   }
   incr on_chains $own
-  puts "check_targets: chain $index holds $own flops and blocks {$blocks}"
+  puts "check_targets: chain $index holds $own flops and blocks {$blocks}, $own_before_blocks flops ahead of the last block"
   if {$level eq "tpg_top"} {
-    judge [expr {$blocks eq {u_slice0 u_slice1 u_slice2 u_slice3}}] "chain $index passes the top's flops, then slices 0 to 3"
+    judge [expr {$blocks eq {u_slice0 u_slice1 u_slice2 u_slice3} && $own_before_blocks == 0}] \
+      "chain $index passes slices 0 to 3, then the top's flops"
   }
 }
 judge [expr {$on_chains == [llength $flops]}] "every scan flop is on a chain ($on_chains of [llength $flops])"

@@ -21,7 +21,7 @@ if {[info exists ::env(FAULT_KIND)] && $::env(FAULT_KIND) eq "outline"} {
 
 # Turn one macro so that its pins face away from the logic
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "R0"} {
     puts "check_targets_fault: turning [$inst getName] to R0"
     $inst setPlacementStatus PLACED
     $inst setOrient R0

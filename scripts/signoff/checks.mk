@@ -126,7 +126,7 @@ else
 endif
 
 # Every check at every level it applies to, going on after a failure
-OWN_CHECKS := "LEVEL=tpg_slice check-outline" "LEVEL=tpg_slice check-scan" "LEVEL=tpg_top check-scan" "LEVEL=tpg_top check-reset-x" \
+OWN_CHECKS := "LEVEL=tpg_slice check-outline" "LEVEL=tpg_top check-targets" "LEVEL=tpg_slice check-scan" "LEVEL=tpg_top check-scan" "LEVEL=tpg_top check-reset-x" \
   "LEVEL=tpg_top check-flat-timing" "LEVEL=tpg_top check-tm2" "LEVEL=tpg_slice check-tm2" "LEVEL=tpg_top check-channels"
 
 own-checks own-checks-fault:
