@@ -29,6 +29,8 @@ R11    13e091f+  tpg_top     route     not run      not run      not run    42  
 R12    00084b4   tpg_top     route     not run      not run      not run    0            not run    not recorded
 R13    55c924d   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R14    157f58b   tpg_top     final     +0.072 (1)   0            +0.022 (1) 0            11 shorts  370,047
+R15    2ed5581   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R15    520d1ed   tpg_top     route     -0.874 (1)   -11.903 (1)  +0.012 (1) 0            38         371,801
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -48,6 +50,7 @@ Records of the runs that decided something:
 - ``r08_slice_rc_corners.rst``: the slice repaired at the sign-off wire corners, channel repeaters and the timing ECO (R08, R09).
 - ``r10_signoff.rst``: the slice signed off, and the top's floorplan sized by global routing (R10 to R12).
 - ``r14_top_signoff.rst``: the slice's sign-off at RTL freeze (R13) and the top routed to GDS and signed off (R14).
+- ``r15_top_pins_scan.rst``: both levels rebuilt, the south pins kept clear of the straps, the scan segment after the slices and clock-slew repair (R15).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):

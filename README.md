@@ -9,14 +9,19 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 64x64 SRAMs) is hardened once and placed four times under `tpg_top`.
 
 **Status: not signed off.** The slice is signed off: `signoff run` gives
-SIGNOFF PASS on `signoff/tpg_slice.toml` (run R13, commit 55c924d), with its
-figures in `runs/signoff.csv`. The top is routed to GDS (run R14, commit
-157f58b) and meets timing at every mode and corner in sign-off, but its
-sign-off run fails on shorts, the scan inputs of `u_slice0`, two clock pins'
-slew and undecided registers in the RTL comparison, all listed in
-`signoff/pending`. **RTL freeze** is declared at commit 55c924d: from there
-on an RTL change needs a reason from a report, a review or a failing test,
-given in its commit message. The slice outline is frozen at the same commit.
+SIGNOFF PASS on `signoff/tpg_slice.toml` (run R15, commit 2ed5581, rebuilt
+from a clean build folder to the same figures as R13), with its figures in
+`runs/signoff.csv`. The top's last complete sign-off run is R14 (commit
+157f58b): routed to GDS, timing met at every mode and corner, but failing on
+shorts, the scan inputs of `u_slice0`, two clock pins' slew and undecided
+registers in the RTL comparison, all listed in `signoff/pending`. The flow
+now keeps the south pins clear of the strap columns, stitches the top's scan
+segment after the slices and repairs clock-pin slew in its ECO stage (R15,
+commits 2ed5581 and 520d1ed); the top's rebuild on them is described in
+[runs/r15_top_pins_scan.rst](runs/r15_top_pins_scan.rst). **RTL freeze** is
+declared at commit 55c924d: from there on an RTL change needs a reason from
+a report, a review or a failing test, given in its commit message. The slice
+outline is frozen at the same commit.
 
 ![tpg_top after routing](runs/tpg_top_route.png)
 
