@@ -169,6 +169,7 @@ $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	@echo "== $(LEVEL): eco"
 	@ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_extract)
+	@ECO_STEP=clock_slew $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_clock_slew)
 	@ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco)
 
 # Fill, final database, netlist and DEF, and extracted timing

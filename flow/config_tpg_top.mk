@@ -48,7 +48,10 @@ export ROUTE_VIOLATIONS_TO_ECO := 50
 # hold on the code inputs than sign-off did after a margin of 0.02 ns
 export ECO_HOLD_MARGIN := 0.04
 
-# Hold the clock pins to 0.165 ns of slew at the slow corner, which keeps
-# them under sign-off's 150 ps at the typical corner: two pins behind the
-# code registers' clock gate reached 192 ps there after the first route
-export CLOCK_SLEW_LIMIT := 0.165
+# Hold the registers', latches' and clock gates' clock pins to 0.14 ns of slew
+# at the typical corner, 10 ps inside sign-off's limit there: two pins behind
+# the code registers' clock gate reached 192 ps after the first route. A limit
+# of 0.165 ns at the slow corner on every clock pin, tree buffers included,
+# put buffers on 11 nets, and one of them delays the launch clock of the
+# sorter's worst path (-0.753 ns at maximum RC) by 0.158 ns (run R15).
+export CLOCK_SLEW_LIMIT := 0.14

@@ -10,11 +10,46 @@ if {$::env(ECO_STEP) eq "extract"} {
   read_db $build/route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/eco_typ.spef
   scale_extracted typ slow
   write_spef $build/eco_slow.spef
   scale_extracted slow fast
   write_spef $build/eco_fast.spef
   elapsed $start "eco extraction"
+  exit
+}
+
+# Measure the slew at every register, latch and clock gate's clock pin at the
+# typical corner, where sign-off limits it, in a session with that corner alone
+if {$::env(ECO_STEP) eq "clock_slew"} {
+  set handle [open $build/reports/eco_clock_slew.txt w]
+  if {$::env(CLOCK_SLEW_LIMIT) ne ""} {
+    read_timing typ
+    read_db $build/route.odb
+    set ::clock_tree_built 1
+    read_constraints
+    read_spef $build/eco_typ.spef
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv|dly)} [$master getName]] || [$master isBlock]} {
+          continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+          puts $handle [format "%s %s %.3f" [$net getName] [get_full_name $pin] $slew]
+          incr count
+        }
+      }
+    }
+    puts "$level: eco $count clock pins over [format %.3f $::env(CLOCK_SLEW_LIMIT)] ns at the typical corner"
+  }
+  close $handle
   exit
 }
 
@@ -43,28 +78,18 @@ proc misses {} {
   return $count
 }
 
-# Clock pins whose slew at the slow corner is over the level's clock slew
-# limit, with the nets that feed them; none where the level sets no limit
+# Clock nets with a pin over the level's clock slew limit at the typical
+# corner, as the clock_slew session listed them
 proc clock_slew_misses {} {
-  if {$::env(CLOCK_SLEW_LIMIT) eq ""} {
-    return {}
-  }
   set misses {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set slew [get_property $pin slew_max]
-      if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
-        dict lappend misses [$net getName] [format "%s %.3f" [get_full_name $pin] $slew]
-      }
+  set handle [open $::build/reports/eco_clock_slew.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line net pin slew
+      dict lappend misses $net "$pin $slew"
     }
   }
+  close $handle
   return $misses
 }
 

@@ -5,6 +5,20 @@ source flow/corners.tcl
 set start [clock seconds]
 read_corners
 read_db $build/eco.odb
+set block [ord::get_db_block]
+
+# Rename each net that carries a port's name but does not reach that port.
+# The netlist writer gives such a net the port's name, so that the port would
+# have two drivers. The top's scan stitching leaves one on each chain's pin
+# of the last slice, from whose net the scan_out port was moved.
+foreach net [$block getNets] {
+  set term [$block findBTerm [$net getName]]
+  if {$term ne "NULL" && [$term getNet] ne $net} {
+    set name [regsub -all {[][]} [$net getName] _]link
+    puts "$level: net [$net getName] does not reach its port, renamed $name"
+    $net rename $name
+  }
+}
 
 # Fill the rows with plain fill cells
 # Decap cells are left out because they break Metal1 spacing next to routed wires.
