@@ -39,6 +39,7 @@ proc instances_of {master_name} {
 # At the top the TopMetal1 straps reach the die's edge, and the via stacks
 # that join them to the edge row's rail have pads on every lower layer. Pins
 # on the north and south edges keep out of those columns by the clearance.
+# The grid's offset places each strap's centre line, not its edge.
 proc free_stretches {edge from to} {
   if {$::level ne "tpg_top" || $edge ni {north south}} {
     return [list [list $from $to]]
@@ -47,9 +48,10 @@ proc free_stretches {edge from to} {
   set column [expr {($::env(TM1_WIDTH) + $::env(TM1_SPACING))}]
   set stretches {}
   set start $from
-  for {set index 0} {$::env(TM1_OFFSET) + $index * $column < $to} {incr index} {
-    set low [expr {$::env(TM1_OFFSET) + $index * $column - $clearance}]
-    set high [expr {$::env(TM1_OFFSET) + $index * $column + $::env(TM1_WIDTH) + $clearance}]
+  set half [expr {$::env(TM1_WIDTH) / 2.0}]
+  for {set index 0} {$::env(TM1_OFFSET) + $index * $column - $half < $to} {incr index} {
+    set low [expr {$::env(TM1_OFFSET) + $index * $column - $half - $clearance}]
+    set high [expr {$::env(TM1_OFFSET) + $index * $column + $half + $clearance}]
     if {$high <= $start} {
       continue
     }
