@@ -30,12 +30,13 @@ R12    00084b4   tpg_top     route     not run      not run      not run    0   
 R13    55c924d   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R14    157f58b   tpg_top     final     +0.072 (1)   0            +0.022 (1) 0            11 shorts  370,047
 R15    2ed5581   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
-R15    520d1ed   tpg_top     route     -0.874 (1)   -11.903 (1)  +0.012 (1) 0            38         371,801
+R15    520d1ed   tpg_top     final     -0.764       -3.376       -0.143     0            3          372,763
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
 off or sign-off gives no single figure. Sign-off passed the top's slack at
-every mode and corner in R14.
+every mode and corner in R14. The DRC count of R15's top is sign-off's: one
+short and two Metal2 spacing faults.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be

@@ -60,6 +60,76 @@ against +0.008 ns at global route. The worst path, from
 (1.37 and 2.07 ns of slew), so the detailed routes of those nets came out
 much longer than their global routes, around the 1,048 antenna diodes.
 
-The row of R15 in the runs table gives the figures before the ECO stage, at
-the slow corner at maximum RC and the fast corner at minimum RC, as the
-flow's own report reads them after extraction.
+The ECO stage then inserted 11 clock buffers, rerouted 179 nets in 61
+minutes and left 6 router markers. After extraction, the flow read::
+
+   tpg_top: final slow setup wns -1.248 tns -6.782 failing 23
+   tpg_top: final fast hold wns -0.078 tns -0.215 failing 5
+
+The worst of these, -1.248 ns, runs from ``scan_en`` to a clock gate's
+``SCE`` pin in the flow's merged mode, where ``scan_en`` is timed at
+7.485 ns. Sign-off holds it static in ``func`` and times it at 40 ns in
+``shift``.
+
+Sign-off of the top
+-------------------
+
+The sign-off command ran in full on 14 threads, with ``patience = 3``::
+
+   SIGNOFF FAIL tpg_top (not signed off): 21 passed; failed: equiv, rtl, structure, drc, slack, electrical; open: routing, lvs, clocks
+
+``equiv`` and ``rtl`` failed only because their pending rows of R14 no
+longer matched anything: with the scan segment after the slices, both
+compare equal, the RTL comparison with 69 of 8,424 points resting on random
+cycles. The misses::
+
+   FAIL  slack       setup/func/slow_1p08V_125C: -0.76385 ns, u_sorter.energy[40]_reg/Q to u_sorter.higher[102]_reg/D; 14 of 5690 endpoints miss
+                     hold/func/fast_1p32V_m40C: -0.1427 ns, code_data[253] to u_code_input.edge_data[253]_reg/D; 16 of 5669 endpoints miss
+   FAIL  electrical  capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout11437/X 381.6 fF (at most 300), wire11444/X 370 fF
+   OPEN  clocks      slew/func/typ_1p20V_25C: 496.01 ps (at most 150), u_code_input.edge_data[253]_reg/CLK; 4 of 2666 pins over
+   FAIL  structure   drivers: 5 nets with drivers that can fight ...: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+   OPEN  routing     shorts: 1 shorts: VSS to code_data[103] on Metal4 at 1429.395 0.048 um
+   OPEN  lvs         shorts: 1 shorts: VSS ... with code_data[103]
+   FAIL  drc         rule/M2.b: 2 of 'M2.b: Min. Metal2 space or notch: 0.21 um' at (1429.16, 0.07), (1529.96, 0.07)
+
+The causes, as far as they were read:
+
+* The sorter's setup path launches from ``u_sorter.energy[40]_reg``, whose
+  clock passes ``clknet_3_1_0_u_sorter.return_clk_slew_buffer`` (0.158 ns),
+  one of the ECO's new clock buffers, and it has a ``buf_1`` driving
+  0.229 pF (1.18 ns of slew) in the data path. The clock-slew repair judged
+  every clock pin at the slow corner against 0.165 ns, buffered 11 nets and
+  moved the clocks of the sorter and the code registers. It now judges only
+  register, latch and clock-gate pins at the typical corner, in a session of
+  its own, against 0.14 ns, and lists three pins on this database
+  (commit ea2129b).
+* The netlist drove each ``scan_out`` port twice. The stitching moved the
+  port off the last slice's ``scan_out`` net, which kept the port's name,
+  and the netlist writer gives a net of that name to the port. The top's
+  scan shift simulation stopped on the same fork. The final stage now
+  renames such nets (commit ea2129b).
+* The short and the spacing faults sit beside the TopMetal1 straps at the
+  south edge. pdngen centres each strap on the grid's offsets, and the pin
+  keep-out took them as the straps' west edges, so ``code_data[103]`` lay
+  inside a strap column. On a trial floorplan and grid the closest south pin
+  is now 1.42 um from a strap (commit e60e0ae).
+
+Everything else passed: crossings, grid, antennas, placement, gate-level
+simulation, coverage, mutants, power (110.9 mW on the workload with the four
+slices), IR drop (0.25%), levels and goals. The run wrote the top's figures
+to ``runs/signoff.csv``.
+
+The project's own scripts on these databases: the top's floorplan and scan
+targets, the four-state reset simulation, TopMetal2 spacing and the
+channels passed; the slice's outline (52.0%, aspect 1.99), scan shift and
+TopMetal2 spacing passed. The top's scan shift simulation failed on the
+doubly driven ``scan_out[0]`` above. Flat timing failed with the top's
+misses::
+
+   flat_timing: FAIL func  slow setup WNS    -0.714 ns TNS      -2.937 ns
+   flat_timing: FAIL func  fast hold  WNS    -0.174 ns TNS      -0.618 ns
+   flat_timing: FAIL shift fast hold  WNS    -0.174 ns TNS      -0.618 ns
+
+Not run on this database: the fault targets of the own scripts, which were
+last run in R14, except the target check's, which rejected its faulty copy
+of the top (a slice turned to R0).

@@ -10,44 +10,42 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 
 **Status: not signed off.** The slice is signed off: `signoff run` gives
 SIGNOFF PASS on `signoff/tpg_slice.toml` (run R15, commit 2ed5581, rebuilt
-from a clean build folder to the same figures as R13), with its figures in
-`runs/signoff.csv`. The top's last complete sign-off run is R14 (commit
-157f58b): routed to GDS, timing met at every mode and corner, but failing on
-shorts, the scan inputs of `u_slice0`, two clock pins' slew and undecided
-registers in the RTL comparison, all listed in `signoff/pending`. The flow
-now keeps the south pins clear of the strap columns, stitches the top's scan
-segment after the slices and repairs clock-pin slew in its ECO stage (R15,
-commits 2ed5581 and 520d1ed); the top's rebuild on them is described in
-[runs/r15_top_pins_scan.rst](runs/r15_top_pins_scan.rst). **RTL freeze** is
-declared at commit 55c924d: from there on an RTL change needs a reason from
-a report, a review or a failing test, given in its commit message. The slice
-outline is frozen at the same commit.
+from an empty build folder to the same figures as R13). The top is routed to
+GDS and its full sign-off run (R15, commits 2ed5581 to 520d1ed) fails on
+setup and hold slack, two capacitance limits, clock-pin slew, a doubly
+driven scan output, one short at a south pin and two Metal2 spacing faults
+beside it. Each miss stands in `signoff/pending` with its figure and cause.
+Equivalence and the RTL comparison of the top now pass. The scan output and
+pin faults are corrected in the flow (commits ea2129b and e60e0ae) but not
+yet rebuilt. **RTL freeze** is declared at commit 55c924d: from there on an
+RTL change needs a reason from a report, a review or a failing test, given
+in its commit message. The slice outline is frozen at the same commit.
 
 ![tpg_top after routing](runs/tpg_top_route.png)
 
 ## Targets
 
 Figures come from the runs named in the last column, described in
-[runs/README.rst](runs/README.rst): R13 at commit 55c924d (the slice's sign-off
-run), R14 at commit 157f58b (the top's flow and sign-off runs) and R10 at
-13e091f.
-Testbench figures come from CI at the commit of this README.
+[runs/README.rst](runs/README.rst): R15 (the slice at commit 2ed5581, the
+top at commits 2ed5581 to 520d1ed, both signed off in full), R14 at commit
+157f58b and R10 at 13e091f. Testbench figures come from CI at the commit of
+this README.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice: +0.413 ns setup at maximum RC, +0.063 ns hold at minimum RC; top: setup and hold met at every mode and corner (sign-off), +0.072 ns setup and +0.022 ns hold in the flow; flat: -0.001 ns hold at the fast corner | R13, R14 |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice: +0.413 ns setup at maximum RC, +0.063 ns hold at minimum RC; top: -0.764 ns setup at maximum RC (14 endpoints), -0.143 ns hold at minimum RC (16 endpoints); flat: -0.714 ns setup, -0.174 ns hold | R15 |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R10 |
-| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,779 synthesized, 14,618 without buffers and ties, 2,660 flops | R14 |
-| Slice utilization, cells and SRAMs over the core | 52% | 52.0% after routing (462,733 um2 over 889,903 um2) | R13 |
-| Slice outline | rectangular, near 2:1 | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99 | R13 |
-| Channels between slices without logic | at most 50 um | 39.84 um (own check on the routed top) | R14 |
-| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top: passes, fed over its TopMetal2 pins | R13, R14 |
-| Power, workload | | slice 19.64 mW at the typical corner | R13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 29 of 30, 16 of 20 | CI, R13 |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,775 synthesized, 14,618 without buffers and ties, 2,660 flops | R15 |
+| Slice utilization, cells and SRAMs over the core | 52% | 52.0% after routing (462,733 um2 over 889,903 um2, own outline check) | R15 |
+| Slice outline | rectangular, near 2:1 | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99 | R15 |
+| Channels between slices without logic | at most 50 um | 39.84 um (own check on the routed top) | R15 |
+| Static IR drop | 1.5% per level | slice 0.08% from its own pins; top 0.25%, fed over its TopMetal2 pins | R15 |
+| Power, workload | | slice 19.64 mW, top with four slices 110.9 mW, at the typical corner | R15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 29 of 30, 16 of 20 | CI, R15 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI |
-| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on routing, lvs, equiv, rtl, clocks (pending); flat timing: 1 ps hold miss | R13, R14 |
+| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on slack, electrical, clocks, structure, routing, lvs, drc (pending); flat timing: fails | R15 |
 
 ## Building and testing
 
@@ -92,18 +90,20 @@ Other targets:
 
 ## Open items
 
-- Top: 11 shorts. South pins on Metal2 that lie under a TopMetal1 strap
-  touch the Metal2 pads of the VSS via stacks at the die's edge, so the pin
-  order must skip the strap columns. One short between a clock net and a
-  signal net in the spine is left by the router. Both also fail LVS.
-- Top: `u_slice0/scan_in` is driven by the top's scan segment, which the RTL
-  does not have, so equivalence and the RTL comparison fail on those five
-  inputs. The top's segment is to move after `u_slice3`.
-- Top: 88 of the sorter's registers are undecided in the RTL comparison.
-- Top: two clock pins behind the code registers' gate see 192 ps of slew at
-  the typical corner (limit 150 ps).
-- Flat timing: 1 ps of hold missing at the fast corner on `code_data[153]`.
-- The top's figures are not yet in `runs/signoff.csv`.
+- Top timing: setup misses by 0.764 ns on the sorter's compare stage, where
+  the detailed routes of some nets on weak drivers came out far longer than
+  their global routes, and hold misses by 0.143 ns on the code inputs. The
+  ECO stage's clock-slew buffers, judged at the slow corner, made both worse
+  (one delays the sorter's launch clock by 0.158 ns); they are now judged at
+  the typical corner on sink pins only (commit ea2129b, not yet run in full).
+- Top: clock-pin slew of 496 ps at the typical corner on four code
+  registers, and two nets over 300 fF.
+- Top: one short and two Metal2 spacing faults at the south pins beside the
+  TopMetal1 straps; the pin keep-out is corrected (commit e60e0ae).
+- Top: the netlist drove the `scan_out` ports twice, which the structure
+  check and the top's scan shift simulation report; the final stage renames
+  the nets since commit ea2129b.
+- Flat timing fails with the top's misses.
 - The late change (parity check of detail reads) is not built.
 
-See `signoff/pending` and [runs/r14_top_signoff.rst](runs/r14_top_signoff.rst).
+See `signoff/pending` and [runs/r15_top_pins_scan.rst](runs/r15_top_pins_scan.rst).
