@@ -31,6 +31,7 @@ R13    55c924d   tpg_slice   final     +0.413       0            +0.063     0   
 R14    157f58b   tpg_top     final     +0.072 (1)   0            +0.022 (1) 0            11 shorts  370,047
 R15    2ed5581   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R15    520d1ed   tpg_top     final     -0.764       -3.376       -0.143     0            3          372,763
+R15    ea2129b   tpg_top     final     -0.629       -2.542       -0.081     0            3          372,451
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -56,4 +57,5 @@ Records of the runs that decided something:
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
 ``tpg_slice_place.png`` and ``tpg_top_place.png``; after routing, from R13
-(slice) and R14 (top): ``tpg_slice_route.png`` and ``tpg_top_route.png``.
+(slice, the same layout as R15's) and R15's second ECO run (top):
+``tpg_slice_route.png`` and ``tpg_top_route.png``.

@@ -1,7 +1,7 @@
 R15: south pins clear of the straps, scan segment after the slices
 ==================================================================
 
-R15 rebuilt both levels from a clean build folder. The slice ran at commit
+R15 rebuilt both levels from an empty build folder. The slice ran at commit
 2ed5581 and came out as in R13 (261,294 um2 of cells, 52.1% in the flow's
 count, the same slack), and the sign-off command passed it again::
 
@@ -133,3 +133,55 @@ misses::
 Not run on this database: the fault targets of the own scripts, which were
 last run in R14, except the target check's, which rejected its faulty copy
 of the top (a slice turned to R0).
+
+Second ECO run
+--------------
+
+The ECO and final stages ran again on the same routed database at commit
+ea2129b, with the clock slew judged at the typical corner::
+
+   tpg_top: eco 3 clock pins over 0.140 ns at the typical corner
+   tpg_top: eco clock slew: 0 tree buffers resized, 3 buffers inserted
+   tpg_top: eco changed 80 cells and reroutes 177 nets
+   tpg_top: net scan_out[0] does not reach its port, renamed scan_out_0_link
+
+The ECO's routing took 43 minutes and left no router marker. Sign-off, in
+full on 14 threads::
+
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.62899 ns, u_sorter.energy[40]_reg/Q to u_sorter.higher[102]_reg/D; 12 of 5690 endpoints miss
+                     hold/func/fast_1p32V_m40C: -0.081425 ns, slice_code_data[147]_reg/Q to u_code_input.edge_data[147]_reg/SCD; 9 of 5669 endpoints miss
+   OPEN  electrical  capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout11437/X 379 fF (at most 300)
+   OPEN  clocks      slew/func/typ_1p20V_25C: 376.14 ps (at most 150), u_code_input.edge_data[179]_reg/CLK; 3 of 2666 pins over
+   OPEN  routing     shorts: 1 shorts: VSS to code_data[103] on Metal4 at 1429.395 0.048 um
+   OPEN  lvs         shorts: 1 shorts: VSS ... with code_data[103]
+
+=============================== ======================= =======================
+Figure                          First ECO run           Second ECO run
+=============================== ======================= =======================
+Setup, slow, maximum RC         -0.764 ns (14)          -0.629 ns (12)
+Hold, fast, minimum RC          -0.143 ns (16)          -0.081 ns (9)
+Clock-pin slew, typical         496 ps (4 pins)         376 ps (3 pins)
+Pins over 300 fF                2                       1
+Structure                       scan_out driven twice   pass
+Top scan shift simulation       fail                    pass
+Flat timing, setup and hold     -0.714, -0.174 ns       -0.578, -0.063 ns
+=============================== ======================= =======================
+
+The doubly driven scan outputs are gone, and the other figures improved
+but still miss. The new clock buffer of ``clknet_3_4_0_u_code_input.edge_clk``
+sits at the centre of loads spread along the spine, so the far register
+``edge_data[179]`` still sees 376 ps, and the buffer moves the code
+registers' clock against the slice-side registers of their scan links.
+What remains for the top's timing is the sorter's compare stage after
+detailed routing and the clock tree of the code registers, which are the
+next work; the short and the spacing faults need the pin correction of
+commit e60e0ae and a new route.
+
+The second run's verdict was ``SIGNOFF FAIL``, because its ``structure``
+check found nothing under that check's pending row of the first run; the
+row is removed, and every other miss is pending. Power came to 110.6 mW and
+the IR drop to 0.25%; the top's figures in ``runs/signoff.csv`` are this
+run's.
+
+Both layout pictures were left as they are for the slice, whose layout is
+the same as R13's. ``tpg_top_route.png`` shows this database.

@@ -11,41 +11,42 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 **Status: not signed off.** The slice is signed off: `signoff run` gives
 SIGNOFF PASS on `signoff/tpg_slice.toml` (run R15, commit 2ed5581, rebuilt
 from an empty build folder to the same figures as R13). The top is routed to
-GDS and its full sign-off run (R15, commits 2ed5581 to 520d1ed) fails on
-setup and hold slack, two capacitance limits, clock-pin slew, a doubly
-driven scan output, one short at a south pin and two Metal2 spacing faults
-beside it. Each miss stands in `signoff/pending` with its figure and cause.
-Equivalence and the RTL comparison of the top now pass. The scan output and
-pin faults are corrected in the flow (commits ea2129b and e60e0ae) but not
-yet rebuilt. **RTL freeze** is declared at commit 55c924d: from there on an
-RTL change needs a reason from a report, a review or a failing test, given
-in its commit message. The slice outline is frozen at the same commit.
+GDS, and its full sign-off run (R15, routed at commit 2ed5581, ECO and final
+stages at ea2129b) passes equivalence, the RTL comparison, structure, power,
+IR drop and the testbench, but misses setup and hold slack, one capacitance
+limit and clock-pin slew, and has one short at a south pin with two Metal2
+spacing faults beside it. Each miss stands in `signoff/pending` with its
+figure and cause. The pin fault is corrected in the flow (commit e60e0ae)
+but not yet rebuilt. **RTL freeze** is declared at commit 55c924d: from
+there on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message. The slice outline is frozen at the same
+commit.
 
 ![tpg_top after routing](runs/tpg_top_route.png)
 
 ## Targets
 
 Figures come from the runs named in the last column, described in
-[runs/README.rst](runs/README.rst): R15 (the slice at commit 2ed5581, the
-top at commits 2ed5581 to 520d1ed, both signed off in full), R14 at commit
-157f58b and R10 at 13e091f. Testbench figures come from CI at the commit of
-this README.
+[runs/README.rst](runs/README.rst): R15 (the slice at commit 2ed5581; the
+top routed at 2ed5581 and taken through its second ECO run at ea2129b; both
+signed off in full), and R10 at 13e091f. Testbench figures come from CI at
+the commit of this README.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice: +0.413 ns setup at maximum RC, +0.063 ns hold at minimum RC; top: -0.764 ns setup at maximum RC (14 endpoints), -0.143 ns hold at minimum RC (16 endpoints); flat: -0.714 ns setup, -0.174 ns hold | R15 |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | slice: +0.413 ns setup at maximum RC, +0.063 ns hold at minimum RC; top: -0.629 ns setup at maximum RC (12 endpoints), -0.081 ns hold at minimum RC (9 endpoints); flat: -0.578 ns setup, -0.063 ns hold | R15 |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized, 15,152 without buffers and ties, 1,360 flops | R10 |
-| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,775 synthesized, 14,618 without buffers and ties, 2,660 flops | R15 |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,779 synthesized, 14,618 without buffers and ties, 2,660 flops | R15 |
 | Slice utilization, cells and SRAMs over the core | 52% | 52.0% after routing (462,733 um2 over 889,903 um2, own outline check) | R15 |
 | Slice outline | rectangular, near 2:1 | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99 | R15 |
 | Channels between slices without logic | at most 50 um | 39.84 um (own check on the routed top) | R15 |
 | Static IR drop | 1.5% per level | slice 0.08% from its own pins; top 0.25%, fed over its TopMetal2 pins | R15 |
-| Power, workload | | slice 19.64 mW, top with four slices 110.9 mW, at the typical corner | R15 |
+| Power, workload | | slice 19.64 mW, top with four slices 110.6 mW, at the typical corner | R15 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 29 of 30, 16 of 20 | CI, R15 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI |
-| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on slack, electrical, clocks, structure, routing, lvs, drc (pending); flat timing: fails | R15 |
+| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on slack, electrical, clocks, routing, lvs, drc (pending); flat timing: fails | R15 |
 
 ## Building and testing
 
@@ -90,19 +91,15 @@ Other targets:
 
 ## Open items
 
-- Top timing: setup misses by 0.764 ns on the sorter's compare stage, where
+- Top timing: setup misses by 0.629 ns on the sorter's compare stage, where
   the detailed routes of some nets on weak drivers came out far longer than
-  their global routes, and hold misses by 0.143 ns on the code inputs. The
-  ECO stage's clock-slew buffers, judged at the slow corner, made both worse
-  (one delays the sorter's launch clock by 0.158 ns); they are now judged at
-  the typical corner on sink pins only (commit ea2129b, not yet run in full).
-- Top: clock-pin slew of 496 ps at the typical corner on four code
-  registers, and two nets over 300 fF.
+  their global routes, and hold by 0.081 ns on the scan links of the code
+  registers, whose clock the ECO stage's clock-slew buffer moved.
+- Top: clock-pin slew of 376 ps at the typical corner on three code
+  registers, and one net over 300 fF.
 - Top: one short and two Metal2 spacing faults at the south pins beside the
-  TopMetal1 straps; the pin keep-out is corrected (commit e60e0ae).
-- Top: the netlist drove the `scan_out` ports twice, which the structure
-  check and the top's scan shift simulation report; the final stage renames
-  the nets since commit ea2129b.
+  TopMetal1 straps; the pin keep-out is corrected (commit e60e0ae), and the
+  top needs a new route.
 - Flat timing fails with the top's misses.
 - The late change (parity check of detail reads) is not built.
 
