@@ -2,11 +2,12 @@ Tonale-TPG sign-off scripts
 ===========================
 
 Tonale-TPG is signed off by the installed ``signoff`` command at both levels
-and by five short scripts in ``scripts/signoff/``. The scripts cover what the
-command does not judge: shifting through every scan chain, the state of the
-control outputs after reset from an unknown start, timing across the
-hierarchy with the slices flattened into the top, the spacing beside wide
-TopMetal2 lines, and the width of empty channels between the slices.
+and by short scripts of its own. They cover what the command does not judge:
+the slice's outline and utilization, the floorplan and scan targets of the
+top, shifting through every scan chain, the state of the control outputs
+after reset from an unknown start, timing across the hierarchy with the
+slices flattened into the top, the spacing beside wide TopMetal2 lines, and
+the width of empty channels between the slices.
 
 Each script prints its progress, ends with a line that holds ``PASS`` or
 ``FAIL`` and returns a non-zero status on failure. A missing file, a line it
@@ -196,28 +197,30 @@ the rectangle between them. If it holds no standard cell, it must be at most
 cells here. A channel that holds any other cell is reported with its cell
 count and passes. The fault target moves ``u_slice3`` 60 µm east in a copy.
 
-Results on the placed databases
+Results on the routed databases
 -------------------------------
 
-The scripts were run on ``place.odb`` of both levels. ``final.odb`` and
-``final.gds`` did not exist yet, so no result below is a sign-off result.
+The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
+in run R15, the top after its second ECO run.
 
 ================================ =========================================================== ==========
 Check                            Figure                                                      Verdict
 ================================ =========================================================== ==========
+outline, ``tpg_slice``           core 1330.08 x 669.06 µm, aspect 1.99, utilization 52.0%    pass
+targets, ``tpg_top``             24 items, chains through slices 0 to 3 and then the top     pass
 scan shift, ``tpg_slice``        chains of 328, 329, 328, 329 and 46 flops                   pass
-scan shift, ``tpg_top``          chains of 1971, 1976, 1972, 1976 and 203 flops              pass
+scan shift, ``tpg_top``          all five chains                                             pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
-flat timing, estimate            ``func`` slow setup -1.490 ns, hold -0.193 ns               fail
-TopMetal2, ``tpg_top``           62 lines, none wider than 5 µm                              pass
-TopMetal2, ``tpg_slice``         no TopMetal2                                                pass
-channels                         north channel 39.84 µm with no cells, three with logic      pass
+flat timing                      ``func`` slow setup -0.578 ns, fast hold -0.063 ns          fail
+TopMetal2, ``tpg_top``           no gap under 5 µm beside a line wider than 5 µm             pass
+TopMetal2, ``tpg_slice``         no TopMetal2 line wider than 5 µm                           pass
+channels                         north channel 39.84 µm with no cells                        pass
 ================================ =========================================================== ==========
 
-The flat estimate fails in two places. The setup paths end on the first
-stage of each slice's flag synchronizer (``u_ring.u_flag_sync.stage1``),
-launched in ``clk`` and captured in ``clk_ring``. The top's SDC bounds only
-the crossings from ``clk_ring`` into ``clk``, so flat these paths are timed
-as synchronous and get 10 ps. The hold paths end on the SRAM data inputs of
-the slices, before any hold repair. Every fault target rejected its faulty
-copy with the expected message.
+Flat timing fails on the top's own misses, which sign-off also reports: the
+sorter's compare stage for setup and the scan links of the code registers
+for hold. The fault targets were last run in R14, where every one rejected
+its faulty copy with the expected message. In R15 only the target check's
+fault target was run again, on the top (a slice turned to R0), and it
+rejected the copy. The check that a top chain passes the slices before the
+top's own flops has not been shown a faulty copy.

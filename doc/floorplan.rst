@@ -218,8 +218,10 @@ The TopMetal1 straps run to the south edge, and the via stacks that join them
 to the edge row's VSS rail have pads on Metal2 to Metal5 at the die's edge.
 Pins spread evenly over the whole 260 um shorted to those pads in run R14, so
 the pins now keep 1.5 um clear of every strap column (``PIN_STRAP_CLEARANCE``).
-Five columns fall within the group, which leaves 225 um for the 326 pins, a
-same-layer pitch of 1.38 um. The ring, scan and test pins sit on the west edge
+pdngen centres each strap on the grid's offsets (20 um plus multiples of
+50.4 um), and a keep-out that took them as the straps' west edges still left
+one pin inside a strap in run R15. Five columns fall within the group, which
+leaves 225 um for the 326 pins, a same-layer pitch of 1.38 um. The ring, scan and test pins sit on the west edge
 at the strip, on Metal3.
 
 Power grid
