@@ -249,6 +249,17 @@ check-targets-fault: $(BUILD_DIR)/global_place.odb
 	else \
 	  echo "check_targets: FAIL the faulty copy passed"; exit 1; \
 	fi
+ifeq ($(LEVEL),tpg_top)
+	@echo "== $(LEVEL): target check on a copy with a top flop ahead of the slices"
+	@FAULT_KIND=scan_order CHECK_ODB=$(BUILD_DIR)/global_place.odb FAULT_ODB=$(BUILD_DIR)/fault_scan_order.odb \
+	  $(OPENROAD) scripts/check_targets_fault.tcl > $(BUILD_DIR)/logs/check_scan_order_fault.log 2>&1
+	@scripts/check_targets.sh $(BUILD_DIR)/fault_scan_order.odb > $(BUILD_DIR)/logs/check_scan_order_fault.txt || true
+	@if grep -E "FAIL chain 4 passes slices 0 to 3, then the top's flops" $(BUILD_DIR)/logs/check_scan_order_fault.txt; then \
+	  echo "check_targets: the faulty copy is rejected"; \
+	else \
+	  echo "check_targets: FAIL the faulty copy passed"; exit 1; \
+	fi
+endif
 
 clean:
 	rm -rf $(BUILD_DIR)

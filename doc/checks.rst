@@ -222,5 +222,9 @@ sorter's compare stage for setup and the scan links of the code registers
 for hold. The fault targets were last run in R14, where every one rejected
 its faulty copy with the expected message. In R15 only the target check's
 fault target was run again, on the top (a slice turned to R0), and it
-rejected the copy. The check that a top chain passes the slices before the
-top's own flops has not been shown a faulty copy.
+rejected the copy. A second faulty copy of the top moves the first top flop
+of chain 4 ahead of ``u_slice0``, and the check rejects it on the scan
+order alone::
+
+   check_targets: chain 4 holds 19 flops and blocks {u_slice0 u_slice1 u_slice2 u_slice3}, 1 flops ahead of the last block
+   check_targets: FAIL chain 4 passes slices 0 to 3, then the top's flops

@@ -19,6 +19,37 @@ if {[info exists ::env(FAULT_KIND)] && $::env(FAULT_KIND) eq "outline"} {
   exit
 }
 
+# For the scan order, move the top's first flop of chain 4 ahead of u_slice0
+if {[info exists ::env(FAULT_KIND)] && $::env(FAULT_KIND) eq "scan_order"} {
+  set slice_pin [[$block findInst u_slice0] findITerm "scan_in\[4\]"]
+  set head [$slice_pin getNet]
+  set tail [[[$block findInst u_slice3] findITerm "scan_out\[4\]"] getNet]
+  set first ""
+  foreach iterm [$tail getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set first [$iterm getInst]
+    }
+  }
+  set second ""
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$first eq "" || $second eq ""} {
+    error "check_targets_fault: no top flops behind u_slice3/scan_out\[4\]"
+  }
+  [$second findITerm SCD] disconnect
+  [$second findITerm SCD] connect $tail
+  [$first findITerm SCD] disconnect
+  [$first findITerm SCD] connect $head
+  $slice_pin disconnect
+  $slice_pin connect [[$first findITerm Q] getNet]
+  puts "check_targets_fault: [$first getName] moved ahead of u_slice0 on chain 4"
+  write_db $::env(FAULT_ODB)
+  exit
+}
+
 # Turn one macro so that its pins face away from the logic
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "R0"} {
