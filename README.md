@@ -46,7 +46,7 @@ the commit of this README.
 | Power, workload | | slice 19.64 mW, top with four slices 110.6 mW, at the typical corner | R15 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 29 of 30, 16 of 20 | CI, R15 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | CI |
-| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: FAIL on slack, electrical, clocks, routing, lvs, drc (pending); flat timing: fails | R15 |
+| Sign-off at both levels and flat | SIGNOFF PASS | slice: PASS; top: not signed off, misses on slack, electrical, clocks, routing, lvs and drc, all pending; flat timing: fails | R15 |
 
 ## Building and testing
 
