@@ -34,3 +34,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline frozen at RTL freeze: die 1339.68 x 676.62 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 906400
+max = 906500
