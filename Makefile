@@ -99,7 +99,8 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sha1
 	@$(OPENROAD) flow/pdn.tcl 2>&1 | $(call progress,pdn)
 
 # Global placement
-PLACE_SETTINGS := PLACE_DENSITY SETUP_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+PLACE_SETTINGS := PLACE_DENSITY SETUP_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER \
+  FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW
 
 $(BUILD_DIR)/global_place.sha1: $(BUILD_DIR)/pdn.odb FORCE
 	@echo "$(call settings,$(PLACE_SETTINGS))" | flow/stamp.sh $@ \
@@ -135,7 +136,8 @@ endif
 
 # Clock tree, then setup and hold repair with the clocks propagated
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-  SRAM_CLOCK_LEAD LEGAL_PAD_SITES SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER
+  SRAM_CLOCK_LEAD LEGAL_PAD_SITES SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER \
+  CTS_SINK_SLEW FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW
 
 $(BUILD_DIR)/cts.sha1: $(BUILD_DIR)/place.odb FORCE
 	@echo "$(call settings,$(CTS_SETTINGS))" | flow/stamp.sh $@ \
@@ -148,7 +150,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha1
 # Global route, repair, antennas and detailed route
 ROUTE_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER CHANNEL_BUFFER REPAIR_MARGIN ANTENNA_CELL ANTENNA_ITERATIONS \
   ANTENNA_MARGIN DRT_END_ITERATION SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER \
-  ROUTE_VIOLATIONS_TO_ECO
+  ROUTE_VIOLATIONS_TO_ECO FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW
 
 $(BUILD_DIR)/route.sha1: $(BUILD_DIR)/cts.odb FORCE
 	@echo "$(call settings,$(ROUTE_SETTINGS))" | flow/stamp.sh $@ \
@@ -159,7 +161,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	@$(OPENROAD) flow/route.tcl 2>&1 | $(call progress,route)
 
 # Timing ECO on the extracted routed database
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN CLOCK_SLEW_LIMIT CTS_BUFFERS ROUTE_VIOLATIONS_TO_ECO GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_MARGIN FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW ROUTE_VIOLATIONS_TO_ECO GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
   ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER RC_SCALE_SLOW RC_SCALE_FAST
 
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
@@ -169,7 +171,6 @@ $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	@echo "== $(LEVEL): eco"
 	@ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_extract)
-	@ECO_STEP=clock_slew $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_clock_slew)
 	@ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco)
 
 # Fill, final database, netlist and DEF, and extracted timing
@@ -269,6 +270,13 @@ include tb/bench.mk
 
 # The project's own sign-off scripts
 include scripts/signoff/checks.mk
+
+# Late change: patched sources, the slice's ECO and the top's reassembly
+include eco/eco.mk
+include eco/flow.mk
+
+# Hand-off views of the released databases
+include flow/handoff.mk
 
 # Short global route of the placed top, summed by region, to judge a floorplan
 # (make LEVEL=tpg_top BUILD_DIR=build/trial STRIP_HEIGHT=... route-trial)

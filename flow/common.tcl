@@ -31,6 +31,9 @@ proc read_timing {corner} {
 proc read_constraints {} {
   puts "$::level: constraints $::env(SDC), mode $::env(SDC_MODE)"
   read_sdc $::env(SDC)
+  if {$::env(FLOW_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+  }
   set_corner_rc
 }
 
@@ -61,21 +64,22 @@ proc set_corner_rc {} {
   }
   foreach corner $corners {
     set scale [rc_scale $corner]
+    set cap_scale [expr {$corner eq "slow" ? $scale * $::env(EST_CAP_SCALE_SLOW) : $scale}]
     set option [expr {[info exists ::corner_names] ? [list -corner $corner] : {}}]
     set scaled 0
     foreach line $lines {
       if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-        set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}] {*}$option
+        set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $cap_scale}] {*}$option
         incr scaled
       } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
-        set_wire_rc $kind -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}] {*}$option
+        set_wire_rc $kind -resistance [expr {$r * $scale}] -capacitance [expr {$c * $cap_scale}] {*}$option
         incr scaled
       }
     }
     if {$scaled != 7} {
       error "rc: expected 7 layer and wire values in setRC.tcl, read $scaled"
     }
-    puts "$::level: $corner corner wires at RC x $scale"
+    puts "$::level: $corner corner wires at RC x $scale, estimated capacitance x [format %.3f $cap_scale]"
   }
 }
 

@@ -48,6 +48,13 @@ export TIE_SEPARATION := 10
 export RC_SCALE_SLOW := 1.12
 export RC_SCALE_FAST := 0.88
 
+# Flow-only limits, which sign-off does not read: a slew limit on every net
+# below Liberty's 2.5 ns (none when empty), and a factor on the slow corner's
+# estimated wire capacitance, for nets whose extracted capacitance runs above
+# the platform's layer values
+export FLOW_MAX_TRANSITION :=
+export EST_CAP_SCALE_SLOW := 1.0
+
 # Placement and repair
 export SETUP_MARGIN := 0.0
 export TNS_END_PERCENT := 100
@@ -59,6 +66,9 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE := 100
 export HOLD_MARGIN := 0.05
+# Clock-pin slew at the slow corner over which the tree's driver of a net is
+# split in two, one copy per half of its loads (none when empty)
+export CTS_SINK_SLEW :=
 export SRAM_CLOCK_LEAD := 0.4
 export LEGAL_PAD_SITES := 1
 
@@ -78,13 +88,13 @@ export DRT_END_ITERATION := 64
 # Timing ECO after routing: repair what misses these margins at maximum and minimum RC
 export ECO_SETUP_MARGIN := 0.03
 export ECO_HOLD_MARGIN := 0.02
+# Slew and capacitance margin of the ECO's design repair, in percent (none when 0)
+export ECO_REPAIR_MARGIN := 0
 
-# Router violations that the route and ECO stages may leave to sign-off, and
-# the clock pins' slew limit at the slow corner (none when empty). Both are
-# set here for every level, so that a level's own values never reach another
-# level's build through the environment.
+# Router violations that the route and ECO stages may leave to sign-off. Each
+# setting that a level changes is set here for every level, so that a level's
+# own values never reach another level's build through the environment.
 export ROUTE_VIOLATIONS_TO_ECO := 0
-export CLOCK_SLEW_LIMIT :=
 
 # Fill, extraction and stream-out
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

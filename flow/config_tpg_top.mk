@@ -48,10 +48,24 @@ export ROUTE_VIOLATIONS_TO_ECO := 50
 # hold on the code inputs than sign-off did after a margin of 0.02 ns
 export ECO_HOLD_MARGIN := 0.04
 
-# Hold the registers', latches' and clock gates' clock pins to 0.14 ns of slew
-# at the typical corner, 10 ps inside sign-off's limit there: two pins behind
-# the code registers' clock gate reached 192 ps after the first route. A limit
-# of 0.165 ns at the slow corner on every clock pin, tree buffers included,
-# put buffers on 11 nets, and one of them delays the launch clock of the
-# sorter's worst path (-0.753 ns at maximum RC) by 0.158 ns (run R15).
-export CLOCK_SLEW_LIMIT := 0.14
+# Hold every net to 0.8 ns of slew in the flow, and repair it on the global
+# routes with a margin of 25%. In run R15 the sorter's compare stage left
+# routing with a buf_1 on 0.22 pF and a nand4_1 on 0.12 pF (1.1 to 2.1 ns
+# of slew), which Liberty's limit of 2.5 ns let pass, and 1,245 nets read
+# over 0.6 ns already on the global routes.
+export FLOW_MAX_TRANSITION := 0.8
+export REPAIR_MARGIN := 25
+export ECO_REPAIR_MARGIN := 10
+
+# Estimate the slow corner's wire capacitance 20% above the layer values.
+# On R15's routed top the extracted capacitance of nets that the global
+# routes put at 0.1 to 0.2 pF was 1.24 times their estimate (median over
+# 1,066 nets; 1.72 at the 90th percentile), and 1.29 times above 0.2 pF.
+export EST_CAP_SCALE_SLOW := 1.2
+
+# Split a clock net in the tree stage when a pin reads over 0.13 ns at the
+# slow corner, so that every register's clock pin stays under sign-off's
+# 150 ps at the typical corner after routing. In R15 three code registers'
+# pins read 160 to 262 ps after routing, behind tree nets that spread along
+# the spine.
+export CTS_SINK_SLEW := 0.13

@@ -93,6 +93,103 @@ if {[llength $sram_clocks] > 0} {
   attach_sram_clocks
   estimate_parasitics -placement
 }
+# Split slow clock nets
+# A tree net whose loads spread far, such as those of the code registers along
+# the spine, reads a slow edge at its far pins. Its buffer is copied on the
+# same input net, and each copy takes the half of the loads on its side, at
+# their centre. This runs ahead of hold repair, so no clock moves after it.
+if {$::env(CTS_SINK_SLEW) ne ""} {
+  set splits 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^sg13g2_(buf|inv|dly)} [$master getName]]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $::env(CTS_SINK_SLEW)} {
+        lappend slow_nets $net $worst
+      }
+    }
+    if {[llength $slow_nets] == 0} {
+      break
+    }
+    foreach {net worst} $slow_nets {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL" || [llength $loads] < 2} {
+        puts [format "%s: WARNING clock net %s reads %.3f ns and has no buffer to split" $level [$net getName] $worst]
+        continue
+      }
+      set inst [$driver getInst]
+
+      # Halve the loads along the longer side of their box
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+      }} $axis] $loads]
+      set members [lrange $loads [expr {[llength $loads] / 2}] end]
+
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+      set clone_net [odb::dbNet_create $block [$net getName]_split]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      [$clone findITerm X] connect $clone_net
+      set x 0
+      set y 0
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $clone_net
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $clone setPlacementStatus PLACED
+
+      # Move the original to the centre of the loads it keeps
+      set x 0
+      set y 0
+      set kept [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      foreach iterm $kept {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      $inst setLocation [expr {$x / [llength $kept]}] [expr {$y / [llength $kept]}]
+      puts [format "%s: clock net %s read %.3f ns, %s split off %d of %d loads" $level [$net getName] $worst \
+        [$clone getName] [llength $members] [llength $loads]]
+      incr splits
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "$level: $splits clock nets split for a pin slew of $::env(CTS_SINK_SLEW) ns"
+}
+
 report_cts -out_file $build/reports/cts_tree.rpt
 report_clock_skew -digits 3 > $build/reports/cts_skew.rpt
 report_clock_latency -digits 3 > $build/reports/cts_latency.rpt

@@ -10,46 +10,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   read_db $build/route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/eco_typ.spef
   scale_extracted typ slow
   write_spef $build/eco_slow.spef
   scale_extracted slow fast
   write_spef $build/eco_fast.spef
   elapsed $start "eco extraction"
-  exit
-}
-
-# Measure the slew at every register, latch and clock gate's clock pin at the
-# typical corner, where sign-off limits it, in a session with that corner alone
-if {$::env(ECO_STEP) eq "clock_slew"} {
-  set handle [open $build/reports/eco_clock_slew.txt w]
-  if {$::env(CLOCK_SLEW_LIMIT) ne ""} {
-    read_timing typ
-    read_db $build/route.odb
-    set ::clock_tree_built 1
-    read_constraints
-    read_spef $build/eco_typ.spef
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv|dly)} [$master getName]] || [$master isBlock]} {
-          continue
-        }
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slew [get_property $pin slew_max]
-        if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
-          puts $handle [format "%s %s %.3f" [$net getName] [get_full_name $pin] $slew]
-          incr count
-        }
-      }
-    }
-    puts "$level: eco $count clock pins over [format %.3f $::env(CLOCK_SLEW_LIMIT)] ns at the typical corner"
-  }
-  close $handle
   exit
 }
 
@@ -78,74 +43,6 @@ proc misses {} {
   return $count
 }
 
-# Clock nets with a pin over the level's clock slew limit at the typical
-# corner, as the clock_slew session listed them
-proc clock_slew_misses {} {
-  set misses {}
-  set handle [open $::build/reports/eco_clock_slew.txt]
-  foreach line [split [read $handle] "\n"] {
-    if {[llength $line] == 3} {
-      lassign $line net pin slew
-      dict lappend misses $net "$pin $slew"
-    }
-  }
-  close $handle
-  return $misses
-}
-
-# Strengthen the driver of each clock net with a pin over the limit: a tree
-# buffer takes the next size of the tree's list, and the largest tree buffer
-# or any other driver, such as a clock gate, gets the list's largest buffer
-# at the centre of its loads, which also halves a long wire
-proc repair_clock_slew {misses} {
-  set sizes $::env(CTS_BUFFERS)
-  set db [ord::get_db]
-  set resized 0
-  set inserted 0
-  dict for {name pins} $misses {
-    set net [$::block findNet $name]
-    puts "$::level: eco clock slew on $name: [join $pins {, }]"
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq ""} {
-      puts "$::level: WARNING eco clock net $name is driven from a port, and its slew is the driver's outside"
-      continue
-    }
-    set inst [$driver getInst]
-    set at [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$at >= 0 && $at < [llength $sizes] - 1} {
-      $inst swapMaster [$db findMaster [lindex $sizes [expr {$at + 1}]]]
-      incr resized
-      continue
-    }
-    set buffer [odb::dbInst_create $::block [$db findMaster [lindex $sizes end]] ${name}_slew_buffer]
-    set buffered [odb::dbNet_create $::block ${name}_slew]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffered
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
-    incr inserted
-  }
-  puts "$::level: eco clock slew: $resized tree buffers resized, $inserted buffers inserted"
-}
-
 # Find the nets of the router's violations that the route stage left
 set drc_nets {}
 if {[file exists $build/reports/route_drc.rpt]} {
@@ -167,9 +64,8 @@ if {[file exists $build/reports/route_drc.rpt]} {
 puts "$level: eco [dict size $drc_nets] nets with router violations"
 
 set before [misses]
-set slew_misses [clock_slew_misses]
-puts "$level: eco $before corner checks or design rules inside the margins, [dict size $slew_misses] clock nets over the slew limit"
-if {$before == 0 && [dict size $drc_nets] == 0 && [dict size $slew_misses] == 0} {
+puts "$level: eco $before corner checks or design rules inside the margins"
+if {$before == 0 && [dict size $drc_nets] == 0} {
   save_stage eco
   elapsed $start eco
   exit
@@ -186,9 +82,14 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -start_incremental
-repair_clock_slew $slew_misses
 set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
-repair_design
+# Keep a margin where the level asks for one, since the nets that the repair
+# changes are timed on estimates until they are routed and extracted
+if {$::env(ECO_REPAIR_MARGIN) > 0} {
+  repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)

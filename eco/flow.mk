@@ -1,0 +1,1 @@
+# Late change: ECO of the closed slice and reassembly of the top
