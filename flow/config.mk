@@ -95,6 +95,8 @@ export ECO_REPAIR_MARGIN := 0
 # setting that a level changes is set here for every level, so that a level's
 # own values never reach another level's build through the environment.
 export ROUTE_VIOLATIONS_TO_ECO := 0
+# Congested cells on the global routes that the detailed router may resolve
+export ROUTE_OVERFLOW_LIMIT := 0
 
 # Fill, extraction and stream-out
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

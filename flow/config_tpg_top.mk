@@ -26,10 +26,16 @@ export PIN_FILE := flow/tpg_top.pins
 export PIN_STRAP_CLEARANCE := 1.5
 export MAX_ROUTING_LAYER := TopMetal1
 export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
-# The spine and the strip need more of Metal2 to Metal5 than the slice
-export GRT_ADJUST_METAL2 := 0.4
+# The spine and the strip need more of Metal2 to TopMetal1 than the slice.
+# The spine's south end, 90% full of cells below its 326 pins, overflowed by
+# 68 on the global routes of run R16 with 5% kept back on Metal4 and above;
+# trial routes of the tree's database cleared it with none kept back there,
+# and 0.35 on Metal2 still left one cell over once the slice antenna cells
+# were placed. Up to 10 such cells go on to the detailed router.
+export GRT_ADJUST_METAL2 := 0.3
 export GRT_ADJUST_METAL3 := 0.15
-export GRT_ADJUST_UPPER := 0.05
+export GRT_ADJUST_UPPER := 0.0
+export ROUTE_OVERFLOW_LIMIT := 10
 
 # Repair hold on the global routes with less margin than the slice: the code
 # registers at the spine's south end lost 0.135 ns of hold from the tree to

@@ -81,7 +81,23 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 set step [clock seconds]
-if {[catch {global_route -congestion_iterations 50 -verbose \
+if {$::env(ROUTE_OVERFLOW_LIMIT) > 0} {
+  # Leave a few overflowed cells to the detailed router, and count them
+  file delete -force $build/reports/route_congestion.rpt
+  global_route -congestion_iterations 50 -verbose -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion.rpt
+  set overflowed 0
+  if {[file exists $build/reports/route_congestion.rpt]} {
+    set handle [open $build/reports/route_congestion.rpt]
+    set overflowed [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "$level: route_global $overflowed congested cells"
+  if {$overflowed > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    write_db $build/route_failed.odb
+    error "route: $overflowed congested cells on the global routes, more than $::env(ROUTE_OVERFLOW_LIMIT), see $build/reports/route_congestion.rpt"
+  }
+} elseif {[catch {global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/route_congestion.rpt} message]} {
   write_db $build/route_failed.odb
   error "route: global routing failed, see $build/reports/route_congestion.rpt: $message"
