@@ -4,47 +4,325 @@ Tonale-TPG integration notes
 Tonale-TPG is the trigger concentrator of the front-end ASIC. It takes the
 256-bit code bus from the link deserializers, three beats per crossing, and
 sends one 192-bit frame per crossing to the serializers as three 64-bit
-beats. It is delivered as one hard block, ``tpg_top``, which contains four
+beats. You receive it as one hard block, ``tpg_top``, which contains four
 placements of the hardened slice ``tpg_slice``. Its function and ports are
 specified in *Tonale-TPG specification* and *Tonale-TPG interface*.
 
-The figures and views named here come from the runs recorded under
-``runs/``. Where a run has not been made yet, this document gives no figure.
+The figures come from run R15, which is the last build of both levels,
+and from the hand-off views written from R15's databases (``make handoff`` into
+``build/handoff_test``, see Hand-off views). The late change has not been
+built yet, so no figure here comes from it. A figure that rests on the
+abstract or timing model of a lower level, or on the typical corner alone,
+is called an estimate where it is given.
 
-Ports and edges
----------------
+Outline and pins
+----------------
 
-=================================================== ========================== ==============
-Ports                                               Edge                       Clock
-=================================================== ========================== ==============
-``code_data``, ``code_valid``, ``code_first``       south, at the spine        ``clk``
-``frame_data``, ``frame_valid``, ``frame_first``    south, at the spine        ``clk``
-``clk``, ``rst_n``                                  south, at the spine
-``clk_ring``, ``rst_ring_n``                        west
-``ring_in``, ``ring_shift``, ``ring_update``,       west                       ``clk_ring``
-``ring_capture``, ``ring_out``
-``scan_en``, ``scan_in``, ``scan_out``              west                       shift clocks
-``test_mode``                                       west                       static
-=================================================== ========================== ==============
+The block is 2959.68 x 1776.60 um. Every signal pin lies on the south or
+the west edge, and the pins are placed from ``flow/tpg_top.pins``. The
+offsets count from the centre of each edge, towards the east on the south
+edge and towards the north on the west edge, and the pins follow the order
+of the file.
+
+================================================= ====== ============== ====================== ===========================
+Pins, in order                                    Edge   Offsets (um)   Layers                 Position in R15 (um)
+================================================= ====== ============== ====================== ===========================
+``code_valid``, ``code_first``,                   south  -130 to 130    Metal2 and Metal4      x = 1349.76 to 1609.44
+``code_data[0:255]``, ``clk``, ``rst_n``,                               in turn
+``frame_valid``, ``frame_first``,
+``frame_data[0:63]``
+``clk_ring``, ``rst_ring_n``, ``ring_in``,        west   -50 to 50      Metal3                 y = 840.84 to 935.34
+``ring_shift``, ``ring_update``,
+``ring_capture``, ``ring_out``, ``test_mode``,
+``scan_en``, ``scan_in[0:4]``, ``scan_out[0:4]``
+================================================= ====== ============== ====================== ===========================
 
 The code and frame pins follow the lane order of the deserializers and the
-serializers along the south edge, so the buses can be routed to the block
-without crossing. The input and output delays that the block is closed
-against are derived in *Tonale-TPG constraints*. Your paths to and from these
-pins must fit in the rest of the period.
+serializers, so you can route both buses to the block without crossing.
+The south pins keep 1.5 um clear of every TopMetal1 strap column of the
+block's grid (``PIN_STRAP_CLEARANCE``), which leaves 225 um of the 260 um
+for the 326 pins. The positions above are those of R15's abstract. In
+R15, ``code_data[103]`` still lay inside a strap column and shorted to VSS,
+and the pin placement was corrected after that run (see Status of the
+views), so take the pin positions of the release from its own LEF.
+
+Slice placements
+~~~~~~~~~~~~~~~~
+
+All slice pins lie on the slice's north edge, on Metal4, in its east half.
+They are placed from ``flow/tpg_slice.pins``, with offsets from the centre
+of the edge towards the east.
+
+========================= ==================================================== ============ ======
+Group                     Pins                                                 Offsets (um) Pitch
+========================= ==================================================== ============ ======
+Ring, scan and test       ``scan_*``, ``test_mode``, ``clk_ring``,             12 to 62     2.6 um
+                          ``rst_ring_n``, ``ring_*`` (19)
+Clock and beat control    ``clk``, ``rst_n``, ``cfg_*``, ``code_valid``,       62 to 78     2.7 um
+                          ``code_first`` (6)
+Code lane                 ``code_data[0:63]`` (64)                             78 to 290    3.3 um
+Group energies            ``grp_*`` (60)                                       290 to 490   3.3 um
+Detail request, return    ``det_req_*``, ``det_ret_*`` (39)                    490 to 640   3.8 um
+========================= ==================================================== ============ ======
+
+One pin file serves all four placements. Each orientation turns the
+slice's pin edge towards the strip of top logic between the two rows of
+slices, and puts the slice's east half, which holds the pins, next to the
+die's vertical centre line, where the top's logic and the spine lie.
+
+=========== ============ ======================= ============= ====================
+Instance    Position     Origin in R15 (um)      Orientation   Pin edge faces
+=========== ============ ======================= ============= ====================
+u_slice0    south-west   0, 0                    R0            north
+u_slice1    south-east   1620.00, 0              MY            north
+u_slice2    north-west   120.48, 1099.98         MX            south
+u_slice3    north-east   1500.00, 1099.98        R180          south
+=========== ============ ======================= ============= ====================
+
+The slice is 1339.68 x 676.62 um. The derivation of both outlines and of
+both pin orders is given under Slice and Top in *Tonale-TPG floorplan*.
 
 Clocks
 ------
 
-``clk`` must be 133.6 MHz in ``func`` mode, ten cycles for each three crossings
-of the 40.08 MHz crossing clock, and it enters at the south end of the spine.
-The block divides and generates no clock, so it takes ``clk`` from the chip's
-clock generation as it is. ``clk_ring`` runs at 10 MHz and may come from any
-source, because the block treats it as asynchronous to ``clk``. In shift mode
-the tester drives both clocks at 25 MHz.
+``clk`` must be 133.6 MHz (7.485 ns) in ``func`` mode, ten cycles for each
+three crossings of the 40.08 MHz crossing clock. The block divides and
+generates no clock, so it takes ``clk`` from the chip's clock generation as
+it is. ``clk_ring`` runs at 10 MHz and can come from any source, because
+the block treats it as asynchronous to ``clk``. In ``shift`` mode the tester
+drives both clocks at 25 MHz.
 
-The block's clock insertion delay and skew are reported by the clock tree and
-sign-off runs under ``runs/``.
+``clk`` enters at the south edge between the code and frame pins (at
+x = 1556.16 um on Metal2 in R15), runs up the spine to the junction with
+the strip and from there along the strip to the four slice clock pins. Each
+slice takes ``clk`` in its pin cluster, 63 um east of the centre of its pin
+edge, and builds its own tree. The top's tree reaches the slice pins ahead
+of its own registers by about the slice's insertion delay, so that the
+registers of both levels see the same clock. ``clk_ring`` enters at the
+west edge beside the ring pins (y = 840.84 um on Metal3 in R15).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delays below are read out of the Liberty files of R15. The
+slice's are those of R15's own slice views, which the top of R15 was built
+on. The top's are those of ``tpg_top_CORNER.lib``, written by ``make
+handoff`` from R15's databases with the slice's models loaded. Each figure
+is the rising edge's ``min_clock_tree_path`` to ``max_clock_tree_path``,
+from the clock pin to the registers, with no driving cell on the pin and
+without derates. The falling edge is at most 0.11 ns later.
+
+==================== ================ ================ ================
+Clock                Slow (ns)        Typical (ns)     Fast (ns)
+==================== ================ ================ ================
+slice ``clk``        0.905 to 1.515   0.579 to 0.966   0.399 to 0.673
+slice ``clk_ring``   0.265 to 0.290   0.174 to 0.193   0.122 to 0.138
+top ``clk``          0.699 to 2.852   0.468 to 1.859   0.327 to 1.284
+top ``clk_ring``     0.753 to 1.377   0.490 to 0.897   0.340 to 0.625
+==================== ================ ================ ================
+
+The top's figures are estimates, because the top's models time each slice
+by the slice's own model. In R15's final stage the latest sink of the top's
+``clk`` was a code input register at the spine
+(``u_code_input.edge_data[143]_reg``). For comparison, R15's sign-off put
+the mean ``clk`` arrival at the top's port registers at 2.72 ns (slow),
+1.73 ns (typical) and 1.18 ns (fast), with the buffer of the SDC driving
+the pin and the 5% derates applied.
+
+Balance your clock tree to the top's ``clk`` pin with these figures. The
+setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count from
+the pin and already contain the insertion delay. The code inputs need
+0.52 to 1.93 ns of hold after the edge at the pin at the slow corner and
+0.41 to 0.91 ns at the fast corner (hand-off test on R15), so the registers
+that drive ``code_data`` must be clocked close to the top's own insertion
+delay, or their paths need hold delay.
+
+Timing budgets
+--------------
+
+Both levels are timed by one SDC file each, ``flow/sdc/tpg_top.sdc`` and
+``flow/sdc/tpg_slice.sdc``, in the modes ``func`` and ``shift``. Every
+budget counts from the mean clock arrival at the level's own registers.
+An input delay is the time used outside the level after that arrival, and
+an output delay is the time that the outside needs before the next edge.
+Every clock has a setup uncertainty of 250 ps and a hold uncertainty of
+50 ps, and every cell and net delay has a derate of 5% early and late.
+Minimum delays are 0 throughout.
+
+Top boundary
+~~~~~~~~~~~~
+
+These budgets are the specification's. Every input of the top is driven by
+``sg13g2_buf_4`` and every output is loaded with 10 fF.
+
+==================================================== ============ ================ ================
+Ports                                                Clock        ``func``         ``shift``
+==================================================== ============ ================ ================
+``code_data``, ``code_valid``, ``code_first``        ``clk``      input 3.7 ns     input 16 ns
+``frame_data``, ``frame_valid``, ``frame_first``     ``clk``      output 3.3 ns    output 16 ns
+``ring_in``, ``ring_shift``, ``ring_update``,        ``clk_ring`` input 40 ns      input 16 ns
+``ring_capture``
+``ring_out``                                         ``clk_ring`` output 40 ns     output 16 ns
+``scan_in[3:0]``                                     ``clk``      input 2.994 ns   input 16 ns
+``scan_in[4]``                                       ``clk_ring`` input 40 ns      input 16 ns
+``scan_out[3:0]``                                    ``clk``      cut              output 16 ns
+``scan_out[4]``                                      ``clk_ring`` cut              output 16 ns
+``rst_n``, ``rst_ring_n``                            none         7.485 ns bound   7.485 ns bound
+``scan_en``                                          ``clk``      held at 0        held at 1
+``test_mode``                                        none         held at 0        held at 1
+==================================================== ============ ================ ================
+
+Your path into a code pin therefore has 3.7 ns after the mean arrival of
+``clk`` at the top's registers. Your path from a frame pin to its capturing
+register has 3.3 ns before the next such arrival, your setup included. The
+top keeps 7.485 - 3.7 - 0.25 = 3.535 ns for its input paths, less the
+setup time, and 7.485 - 3.3 - 0.25 = 3.935 ns for its output paths.
+``scan_out[k]`` leaves the top's lockup latch on the falling edge, 20 ns
+into a shift period, so the 40% budget leaves 3.75 ns for the latch, the
+wire to the west edge and the output buffer.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's budgets are derived under Derivation of the slice budgets in
+*Tonale-TPG constraints*. The top closes its own paths to the slices
+against them, so you need them only if you time the slices apart from the
+top.
+
+==================================================== ============ ================ ================
+Ports                                                Clock        ``func``         ``shift``
+==================================================== ============ ================ ================
+``code_*``, ``cfg_copy``, ``cfg_apply``,             ``clk``      input 2.0 ns     input 16 ns
+``det_req_*``
+``grp_*``, ``det_ret_*``                             ``clk``      output 2.0 ns    output 16 ns
+``ring_in``, ``ring_shift``, ``ring_update``,        ``clk_ring`` input 70 ns      input 16 ns
+``ring_capture``
+``ring_out``                                         ``clk_ring`` output 40 ns     output 16 ns
+``scan_in[3:0]``                                     ``clk``      input 2.994 ns   input 28 ns
+``scan_in[4]``                                       ``clk_ring`` input 40 ns      input 28 ns
+``scan_out[3:0]``                                    ``clk``      output 1.497 ns  output 16 ns
+``scan_out[4]``                                      ``clk_ring`` output 20 ns     output 16 ns
+``rst_n``, ``rst_ring_n``                            none         7.485 ns bound   7.485 ns bound
+==================================================== ============ ================ ================
+
+The main clock ports are budgeted for the farthest wide pin of the worst
+placement. It lies about 1.0 mm from the top's registers at the junction,
+and the route is taken as 1.2 mm long. That wire was timed in OpenSTA at
+the slow corner with the platform's wire values raised by 10%, from an
+``sg13g2_sdfrbpq_1`` through ``sg13g2_buf_4`` repeaters to a second one,
+and the hold figures at the fast corner. The skew between the top's and
+the slice's registers is taken as 0.30 ns at the slow corner and 0.15 ns
+at the fast corner. All of these are estimates.
+
+====================== ============================================= ========== ==========
+Budget                 Sum                                           Result     Set
+====================== ============================================= ========== ==========
+input, maximum         1.52 (flop, wire) + 0.30 (skew)               1.82 ns    2.0 ns
+output, maximum        1.21 (wire) + 0.36 (setup) + 0.30 (skew)      1.87 ns    2.0 ns
+input, minimum         0.17 (flop, wire) - 0.15 (skew)               0.02 ns    0
+output, minimum        0.06 (wire) + 0.10 (hold) - 0.15 (skew)       0.01 ns    0
+====================== ============================================= ========== ==========
+
+The ring and scan budgets follow from the lockup latches. Each partition
+launches ``ring_out`` and every ``scan_out`` from a latch that opens on the
+falling edge, so an output delay and the next partition's input delay
+must add up to the period plus the top's wire between them. In ``func``,
+``ring_out`` keeps 40% and the ring inputs take 70%, which leaves 10 ns for
+the top's wire. In ``shift``, ``scan_out`` keeps 40% and ``scan_in`` takes
+70%, which leaves 4 ns.
+
+Views by corner
+---------------
+
+Each corner's views are built from the following sources. The SRAM's fast
+model is characterized at -55 C, because the PDK has none at -40 C.
+
+========= ========================== ================================== ========================== ======================
+Corner    Standard cells             SRAM                               Wires                      Slice at the top
+========= ========================== ================================== ========================== ======================
+slow      slow_1p08V_125C            slow_1p08V_125C                    maximum RC, nominal x 1.12 ``tpg_slice_slow.lib``
+typical   typ_1p20V_25C              typ_1p20V_25C                      nominal RC                 ``tpg_slice_typ.lib``
+fast      fast_1p32V_m40C            fast_1p32V_m55C                    minimum RC, nominal x 0.88 ``tpg_slice_fast.lib``
+========= ========================== ================================== ========================== ======================
+
+The hand-off extracts each level's routed wires at nominal RC and scales
+resistance and capacitance alike, as the flow does. Sign-off scales only
+the capacitance by the same factors. The released ``final_fast.spef`` is
+not used, because the finish stage scales it from the slow corner, and in
+R15 it carries 0.7857 of the nominal capacitance at both levels instead of
+0.88. The hand-off's own SPEFs read 1.1200 and 0.8800 (hand-off test on
+R15).
+
+Each timing model is written in an OpenROAD session of its own, with one
+corner loaded, the clocks propagated and no driving cell on the clock
+ports. It is written in the flow's ``merged`` mode, in which neither
+``test_mode`` nor ``scan_en`` is held, so that one model keeps the arcs of
+both sign-off modes. A model carries no derate, and your timing applies its
+own. The hand-off's slow and typical models of R15's slice are byte for
+byte the slice views that the flow wrote in R15, and its fast model differs
+from them by at most 0.00001 ns, from the rounding of the scaled
+parasitics.
+
+The SDC of each mode is the flow's SDC as the timer reads it once the
+clocks are propagated. Its port budgets name the register nearest the mean
+clock arrival at all three corners, and it keeps the buffer that drives
+every input, the clocks included, as sign-off reads it. Sign-off picks
+that register at each corner on its own, so its constraints can name
+another register of the same clock.
+
+Power
+-----
+
+The supply nets are VDD and VSS. The block's supply pins are horizontal
+TopMetal2 straps, 4 um wide, at a pitch of 50.4 um, which run across the
+whole width of the block. The abstract written from R15's top has 35 VDD
+straps, centred at y = 35.2 + 50.4k um, and 36 VSS straps, centred at
+y = 10.0 + 50.4k um. TopMetal2 is the kit's top layer, so you join the
+chip's grid to these straps at the west and east edges of the block, in
+line with them. Where the chip's TopMetal2 lines run beside the block's
+straps, keep the PDK's TM2.bR spacing of 5 um between lines wider than
+5 um that run side by side for more than 50 um.
+
+Inside, each strap is joined through TopVia2 to the slices' supply pins
+and to the top's own TopMetal1 straps. The slice's supply pins are
+vertical TopMetal1 straps, 13 for VDD and 13 for VSS in R15's slice
+abstract, 4 um wide at a pitch of 100.8 um. The SRAMs' ``VDD!``
+and ``VDDARRAY!`` join VDD, and ``VSS!`` joins VSS, on the slice's Metal5
+straps.
+
+============================ ============================= ================================
+Figure                       Value                         Source
+============================ ============================= ================================
+slice power                  19.64 mW                      R15 sign-off of the slice
+top power, slices included   110.6 mW (92 mA at 1.20 V)    R15 sign-off of the top, second
+                                                           ECO run
+============================ ============================= ================================
+
+Both figures are estimates. They are taken at the typical corner alone, on
+the testbench's workload, and the top counts each slice with the power of
+the slice's own run (4 x 19.64 mW).
+
+IR drop
+~~~~~~~
+
+The static drop allowed for the block is 3% of the supply per rail,
+shared as 1.5% for the top and 1.5% for the slice, because the drops of
+the two levels add. The drop in the chip's grid up to the TopMetal2
+straps is outside that share.
+
+============ ====================== ====================== ======================
+Rail         Slice (R15)            Top (R15, second ECO)  Sum
+============ ====================== ====================== ======================
+VDD          0.085% (1.02 mV)       0.195% (2.33 mV)       0.28%
+VSS          0.061% (0.73 mV)       0.252% (3.02 mV)       0.31%
+============ ====================== ====================== ======================
+
+These figures are estimates. Sign-off takes them at the typical corner's
+workload power, and it feeds each net over every one of its pin shapes, on
+TopMetal1 for the slice and on TopMetal2 for the top. At the top each
+slice is seen by its abstract. If you feed a strap at its two ends only,
+*Tonale-TPG floorplan* estimates 10.7 mV (0.9%) at its middle for 245 mA,
+which scales to about 4 mV (0.3%) at R15's 92 mA.
 
 Reset sequence
 --------------
@@ -76,15 +354,45 @@ flight, and the configuration held in the ring is applied again with the
 first crossing after the release. ``rst_ring_n`` puts the reset
 configuration in force and lets traffic go on.
 
-Configuration
--------------
+Configuration ring
+------------------
 
-The configuration is written over the serial register ring on ``clk_ring``,
-84 stages through the top and then slices 0 to 3. Shift a value in with
-``ring_shift``, then pulse ``ring_update`` to copy it into the configuration
-registers. To read the ring, pulse ``ring_capture`` and shift the value out at
-``ring_out``. The bit map and the command priority are given under Register
-ring in *Tonale-TPG interface*.
+The configuration is written over the serial register ring on
+``clk_ring``. With the late change the ring has 120 stages, ``R[119:0]``,
+which run through the top and then slices 0 to 3. Shift a value ``V`` in
+with ``ring_shift``, ``V[0]`` first and ``V[119]`` last, then pulse
+``ring_update`` to copy it into the configuration registers. To read the
+ring, pulse ``ring_capture`` and shift the value out at ``ring_out``, which
+shows ``V[0]`` first. The commands, their priority and the encoding of each
+field are given under Register ring in *Tonale-TPG interface*.
+
+=========== ================ ================================================
+``R`` bits  Partition        Field
+=========== ================ ================================================
+119:112     top              module ID
+111:84      slice 0          slice segment
+83:56       slice 1          slice segment
+55:28       slice 2          slice segment
+27:0        slice 3          slice segment
+=========== ================ ================================================
+
+A slice segment ``G[27:0]``:
+
+========= ============ ==============================================
+``G``     Kind         Field
+========= ============ ==============================================
+5:0       config       fold fraction ``frac``
+11:6      config       group mask, bit ``g`` for group ``g``
+12        config       clear of the misalignment flags on apply
+18:13     status       sticky misalignment flags, bit ``13+g`` for link g
+26:19     status       parity failure count of the detail reads
+27        status       void bit of the count
+========= ============ ==============================================
+
+The void bit is set while the slice's ``rst_n`` is asserted and for two
+``clk_ring`` cycles after it ends, and marks a count that a reset may have
+torn. The closed slice of R15 has the 84-stage ring without the count and
+the void bit (``R[83:0]``, segments of 19 bits).
 
 A change never splits a crossing. The bounds under Configuration in
 *Tonale-TPG interface* come to about 67 ns and 105 ns after the ``clk_ring``
@@ -94,67 +402,164 @@ just over one ``clk_ring`` period. For crossings between the two bounds,
 change the module ID in the same update if you need to know from the frames
 which values were used.
 
-The clear bit of the misalignment flags acts with every apply while it is set.
-Write it to 1 in the update that must clear the flags, and back to 0 in the
-next. A capture shows a flag two ``clk_ring`` cycles after it was set.
-
-Hand-off views
---------------
-
-The views are written outside the repository, under ``build/``, and the pin
-order is kept in the repository. ``make all-levels`` writes the slice's
-views from its routed database (``VIEWS_FROM=final``), with extracted wires
-and the built clock tree, and builds the top on them (runs R10 to R14).
-``make views`` alone writes them from the placed database, which serves the
-top's floorplan and placement only.
-
-============================ ================= =============================================== ==================
-View                         Level             Where                                           Built
-============================ ================= =============================================== ==================
-LEF abstract                 slice             ``build/tpg_slice/views/tpg_slice.lef``         from the routed slice
-Liberty timing model         slice             ``build/tpg_slice/views/tpg_slice_CORNER.lib``  from the routed slice
-SPEF per corner              slice             ``build/tpg_slice/views/tpg_slice_CORNER.spef`` from the routed slice
-Netlist                      slice, top        ``build/LEVEL/synth.v``, ``final.v``            synthesis, final stage
-SDC, per mode                slice, top        ``flow/sdc/LEVEL.sdc`` (``SDC_MODE``)           in the repository
-Port budgets                 slice             ``signoff/tpg_slice.toml``                      in the repository
-Pin order                    slice, top        ``flow/tpg_slice.pins``, ``flow/tpg_top.pins``  in the repository
-GDS, DEF, routed database    slice, top        ``build/LEVEL/final.*``                         final and gds stages
-Timing ECO                   slice, top        ``flow/eco.tcl`` (``make eco``)                 after routing
-============================ ================= =============================================== ==================
-
-The Liberty models are written for the corners ``slow``
-(slow_1p08V_125C), ``typ`` (typ_1p20V_25C) and ``fast`` (fast_1p32V_m40C),
-each in an OpenROAD session of its own. Note that the PDK characterizes the
-SRAM's fast model at -55 C, and that model is used at the fast corner.
-
-The ECO for the parity check of detail reads is planned but not built.
-
-Power grid
-----------
-
-The top's grid is horizontal TopMetal2 straps over the whole block, and you
-connect the chip's grid to them. Inside, they are joined to each slice's
-vertical TopMetal1 straps, which are the slice's supply pins. The SRAMs'
-supply pins are joined to the slice's Metal5 straps.
-
-The static IR drop allowed for the block is 3% per rail, shared as 1.5% for
-the top and 1.5% for the slice, because the drops of the two levels add. The
-drop in the chip's grid up to the TopMetal2 straps is outside that share.
-Where the chip's TopMetal2 lines run beside the block's straps, keep the
-PDK's TM2.bR spacing of 5 um between lines wider than 5 um that run side by
-side for more than 50 um.
+The clear bit of the misalignment flags acts with every apply while it is
+set. Write it to 1 in the update that must clear the flags, and back to 0
+in the next. A capture shows a flag two ``clk_ring`` cycles after it was
+set.
 
 Scan
 ----
 
 Every flip-flop is a scan flop. The block has five chains, with their
 inputs and outputs on ``scan_in[4:0]`` and ``scan_out[4:0]``. Chains 0 to 3
-are clocked by ``clk`` and chain 4 by ``clk_ring``. Each chain runs through
-slices 0 to 3 and then through the top's own segment, with a lockup latch at
-each partition's output.
+are clocked by ``clk`` and chain 4 by ``clk_ring``. Chain ``k`` enters
+``u_slice0`` straight from ``scan_in[k]``, passes slices 0 to 3 and then the
+top's own flops. Each partition ends each chain on a lockup latch, which
+adds no shift cycle.
+
+======== ================ ============== ====================
+Chain    Flops per slice  Top's flops    Flops in the chain
+======== ================ ============== ====================
+0        328              660            1,972
+1        329              660            1,976
+2        328              660            1,972
+3        329              661            1,977
+4        46               19             203
+======== ================ ============== ====================
+
+The lengths are those of R15. R15's global placement logs of both levels
+print them, and a trace of R15's final netlists gives the same counts.
+Load and unload therefore take 1,977 shift cycles. The late change adds
+flops to the slice, and it may add them to the slice's chains, so take the
+lengths of the release from the late change's own build.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
-25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
-on the flip-flops directly, and you must hold ``rst_n`` and ``rst_ring_n``
-high while you shift. The chain lengths are reported by the scan
-insertion runs under ``runs/``.
+25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset pins
+act on the flip-flops directly, and you must hold ``rst_n`` and
+``rst_ring_n`` high while you shift.
+
+Late change
+-----------
+
+The late change adds the parity check of the detail reads (see Late change
+in *Tonale-TPG specification*). It is applied by a scripted ECO stage on
+the closed slice, ``flow/eco_change.tcl``, which ``make eco-slice`` runs,
+and the top is then reassembled on the changed slice by ``make eco-top``.
+Their outputs are ``build/eco/tpg_slice/`` and ``build/eco/tpg_top/``, with
+the same file names as a closed level. The slice keeps its outline, its
+pins and its pin order, so the slice placements above stay as they are,
+and the ring grows from 84 to 120 stages. ``make handoff`` reads these two
+folders by default.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the released databases under
+``build/handoff/``, one folder per level. The views are build outputs and
+are never committed.
+
+================================== ===================================================
+Variable                           Meaning
+================================== ===================================================
+``HANDOFF_RELEASE``                ``eco`` (default) reads ``build/eco/tpg_slice/``
+                                   and ``build/eco/tpg_top/``, ``closed`` reads
+                                   ``build/tpg_slice/`` and ``build/tpg_top/``
+``HANDOFF_SLICE``, ``HANDOFF_TOP`` the released folder of each level, to override
+``HANDOFF_DIR``                    the output folder, ``build/handoff`` by default
+``HANDOFF_THREADS``                threads of each OpenROAD session, 3 by default
+================================== ===================================================
+
+Each level's folder holds the following views. ``LEVEL`` is ``tpg_slice``
+or ``tpg_top``.
+
+============================ ===================================================================
+View                         Made from the released level
+============================ ===================================================================
+``LEVEL.gds``                a copy of ``final.gds``
+``LEVEL.lef``                ``final.odb``, by ``write_abstract_lef -bloat_occupied_layers``
+``LEVEL.v``                  a copy of ``final.v``
+``LEVEL_slow.spef``          ``final.odb``, extracted at nominal RC and scaled by 1.12
+``LEVEL_fast.spef``          ``final.odb``, extracted at nominal RC and scaled by 0.88
+``LEVEL_CORNER.lib``         ``final.odb`` with that corner's parasitics, by
+                             ``write_timing_model``, the top with the slice's hand-off models
+``LEVEL_MODE.sdc``           the level's SDC read with ``SDC_MODE`` set to ``func`` or
+                             ``shift`` on ``final.odb``, by ``write_sdc``
+============================ ===================================================================
+
+``MANIFEST.txt`` in the output folder lists every view with its size, its
+sha1 and the database that it came from. Each view is stamped by its
+inputs' content with ``flow/stamp.sh``, as the flow's stages are, so a
+view is written again only when an input changes. The target fails if a
+released file is missing, or if any view is missing or empty, and every
+view that is written removes the manifest until the whole hand-off has
+been checked again. The SPEFs are written without their date and the SDCs
+without a time stamp, so the same databases give the same bytes. Each SDC
+begins with ``set_units -time ns -capacitance pF``, the units of the kit's
+Liberty files, because ``write_sdc`` states none. The nominal SPEF of each
+level stays in ``work/``, every session's log in ``logs/`` and the stamps
+in ``stamps/``.
+
+To test the target on R15's databases, run::
+
+   make handoff HANDOFF_SLICE=/var/cache/tpg/build_r15_slice \
+     HANDOFF_TOP=/var/cache/tpg/build_r15_top HANDOFF_DIR=build/handoff_test
+
+From an empty folder this took 3 min 30 s on 3 threads and wrote the 20
+views, 195 MB in all. A second run from an empty folder took 3 min 33 s
+and gave the same manifest.
+
+========================= ============== ========================= ==============
+Slice view                Bytes          Top view                  Bytes
+========================= ============== ========================= ==============
+``tpg_slice.gds``         23,823,894     ``tpg_top.gds``           63,089,716
+``tpg_slice.lef``         34,217         ``tpg_top.lef``           74,778
+``tpg_slice.v``           2,175,040      ``tpg_top.v``             2,681,554
+``tpg_slice_slow.lib``    153,504        ``tpg_top_slow.lib``      228,891
+``tpg_slice_typ.lib``     153,502        ``tpg_top_typ.lib``       228,891
+``tpg_slice_fast.lib``    153,504        ``tpg_top_fast.lib``      228,894
+``tpg_slice_slow.spef``   18,864,454     ``tpg_top_slow.spef``     32,015,972
+``tpg_slice_fast.spef``   18,875,699     ``tpg_top_fast.spef``     32,041,287
+``tpg_slice_func.sdc``    80,067         ``tpg_top_func.sdc``      145,856
+``tpg_slice_shift.sdc``   80,243         ``tpg_top_shift.sdc``     145,051
+========================= ============== ========================= ==============
+
+To time the block flat, link ``tpg_top.v`` with ``tpg_slice.v``, read the
+top's SPEF of the corner and read the slice's SPEF once for each instance
+with ``-path u_sliceN``.
+
+Status of the views
+-------------------
+
+The slice of R15 passed sign-off in full. The top of R15 did not: its
+second ECO run read -0.629 ns of setup at the slow corner and -0.081 ns of
+hold at the fast corner, 376 ps of clock-pin slew at the typical corner,
+and one short between VSS and ``code_data[103]`` (see run R15). The views
+of R15 therefore serve only to test the hand-off, and the release is the
+late change's.
+
+The following was run on the hand-off:
+
+* ``make handoff`` on R15's databases into ``build/handoff_test``, twice
+  from an empty folder, and again with every view up to date (2 s).
+* The target with one view emptied (``tpg_top_shift.sdc``). It failed with
+  ``handoff: FAIL ... is missing or empty``, removed the manifest, and
+  wrote the view again once it was deleted. With the slice's typical model
+  emptied, the top's typical model was written again from it and failed on
+  its syntax.
+* The default release, which failed at its first stamp because
+  ``build/eco/tpg_slice/final.gds`` does not exist yet.
+* A comparison of the hand-off slice views with R15's slice views (the
+  abstract and the slow and typical models are identical).
+* A comparison of both levels' ``func`` and ``shift`` SDCs with the
+  constraints that R15's sign-off read at each corner. They differ only in
+  the number of digits, in the unit of the loads (fF in sign-off's) and in
+  the registers that the port budgets name.
+
+The following was not run:
+
+* The hand-off of the late change, and of the closed levels
+  (``HANDOFF_RELEASE=closed``), which are being rebuilt.
+* Sign-off, flat timing or any chip-level timing on the hand-off views.
+* A check of ``tpg_top.lef`` against ``tpg_top.gds``, or of the hand-off
+  GDS with the kit's decks. The GDS files are byte copies of the released
+  ones.
