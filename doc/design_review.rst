@@ -72,10 +72,15 @@ run that covers it.
        ``rst_n`` asserts inside the setup window of a ``clk_ring`` edge, the
        four falling bits resolve apart, and a capture reads 192 or 8.
      - medium
-     - The slice's ring segment also captures a void bit, set while
-       ``rst_n`` is asserted and for two ``clk_ring`` cycles after. The ring
-       grows by 9 bits per slice.
-     - The late change's testbench, which is not built yet
+     - The slice's ring segment captures a void bit with the count. It
+       comes from a two-stage ``clk_ring`` synchronizer that ``rst_n``
+       clears asynchronously and ``test_mode`` bypasses, so it is 1 while
+       ``rst_n`` is asserted and in captures at the first two ``clk_ring``
+       edges after the release. By then the count's own synchronizer has
+       passed the cleared value, so a count read with the void bit clear is
+       the count since the reset. The ring grows by 9 bits per slice, to
+       120 stages.
+     - late-change testbench, test ``r6_void``
    * - R7
      - One saved fraction and a 4-bit tag cannot give the fraction in force
        for crossing ``t``. It fails when ``frac`` changes at a tag wrap, or

@@ -66,7 +66,8 @@ Ring buffer word
 Each beat that a slice accepts is stored as one 64-bit word. Byte ``k``
 (bits ``8k+7:8k``) holds code ``k`` of the beat in bits ``8k+6:8k`` and its
 parity in bit ``8k+7``, which makes the byte's count of ones even. Codes 0 to
-3 are link ``2b``'s cells 0 to 3 and codes 4 to 7 link ``2b+1``'s.
+3 are link ``2b``'s cells 0 to 3 and codes 4 to 7 link ``2b+1``'s. Every
+detail read checks this parity (see Parity check).
 
 Frame
 ~~~~~
@@ -172,6 +173,28 @@ ones received on the link, whatever the mask and whether or not ``t`` is a
 peak. ``frac(t)`` is the fraction in force for crossing ``t``, even when a
 later configuration is in force by the time the detail is read.
 
+Parity check
+~~~~~~~~~~~~
+
+A detail request reads two ring buffer words, the group's beat of crossing
+``t`` and of crossing ``t+1``, and checks all eight bytes of both as they
+come out of the SRAMs. The bytes of the other link in the beat count too, so every
+read checks 16 bytes. If any byte has an odd count of ones, the read fails.
+
+A failed read returns ``det_ret_codes`` = 0, so the frame carries a detail
+of 0 for that rank. ``det_ret_valid`` and ``det_ret_slot`` are exactly those
+of a good read, in the same cycle, and the frame keeps its latency. Note
+that a good read can also return zero codes. Only the failure count tells
+the two apart.
+
+Each slice counts its failed reads in an 8-bit failure count, which you read
+over the ring (see Register ring) and cannot write.
+
+* A failed read adds one, however many of its 16 bytes fail.
+* The count saturates at 255 and stays there.
+* Only ``rst_n`` clears it, asynchronously like every register of the
+  ``clk`` domain. ``rst_ring_n`` does not clear it.
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -204,11 +227,12 @@ the first accepted crossing. This crossing always carries ``cfg_apply``.
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is one shift register of 84 stages on ``clk_ring``, ``R[83:0]``.
-In a cycle with ``ring_shift`` high, ``R <= {ring_in, R[83:1]}`` and
-``ring_out`` shows ``R[0]``. Write a ring value ``V`` by shifting in
-``V[0]`` first and ``V[83]`` last. After ``ring_capture``, ``ring_out``
-shows ``V[0]`` and each shift brings the next bit.
+The ring is one shift register of 120 stages on ``clk_ring``,
+``R[119:0]``. In a cycle with ``ring_shift`` high,
+``R <= {ring_in, R[119:1]}`` and ``ring_out`` shows ``R[0]``. Write a ring
+value ``V`` by shifting in ``V[0]`` first and ``V[119]`` last. After
+``ring_capture``, ``ring_out`` shows ``V[0]`` and each shift brings the next
+bit.
 
 The commands have a priority: in a cycle with several high, only
 ``ring_capture`` acts, else ``ring_update``, else ``ring_shift``.
@@ -221,14 +245,14 @@ back the configuration registers, status fields the status.
 =========== ================ ================================================
 ``R`` bits  Partition        Field
 =========== ================ ================================================
-83:76       top              module ID (configuration)
-75:57       slice 0          slice segment
-56:38       slice 1          slice segment
-37:19       slice 2          slice segment
-18:0        slice 3          slice segment
+119:112     top              module ID (configuration)
+111:84      slice 0          slice segment
+83:56       slice 1          slice segment
+55:28       slice 2          slice segment
+27:0        slice 3          slice segment
 =========== ================ ================================================
 
-A slice segment ``G[18:0]``:
+A slice segment ``G[27:0]``:
 
 ========= ============ ==============================================
 ``G``     Kind         Field
@@ -237,12 +261,51 @@ A slice segment ``G[18:0]``:
 11:6      config       group mask, bit ``g`` for group ``g``
 12        config       clear of the misalignment flags on apply
 18:13     status       sticky misalignment flag, bit ``13+g`` for link g
+26:19     status       failure count of the detail reads, binary
+27        status       void bit of the failure count
 ========= ============ ==============================================
 
-Every configuration register and shift stage resets to 0 on ``rst_ring_n``,
-and ``ring_out`` is 0 while ``rst_ring_n`` is asserted.
-The status flags are synchronized into ``clk_ring`` by two stages, so a
-capture shows a flag that was set at least two ``clk_ring`` cycles before.
+``ring_update`` writes only the configuration fields. Whatever you shift
+into a status field is overwritten by the next capture and has no effect.
+
+Every configuration register and shift stage, the status fields included,
+resets to 0 on ``rst_ring_n``, and ``ring_out`` is 0 while ``rst_ring_n`` is
+asserted. The status fields are synchronized into ``clk_ring`` by stages
+that ``rst_ring_n`` does not reset, so the first capture after a ring reset
+already reads the flags, the failure count and the void bit. The flags pass
+two stages, so a capture shows a flag that was set at least two
+``clk_ring`` cycles before.
+
+The failure count passes a Gray-coded register on ``clk`` and two stages on
+``clk_ring``. Let T be the rising edge of ``clk`` that ends the cycle in
+which the slice returns a failed read (``det_ret_valid`` high with zero
+codes). Every capture at a ``clk_ring`` edge at least two ``clk_ring``
+periods and two ``clk`` periods after T includes that read in the count,
+which is 215 ns in ``func`` mode. A capture closer to T may or may not
+include it. A read that fails in the cycle of a capture is therefore
+missing from that capture and shows in the next one after a full read of
+the ring. Apart from a reset, which the void bit marks, a capture always
+reads a value that the count has held.
+
+The void bit tells you whether the count is valid:
+
+========== ============================================================
+Void bit   Capture
+========== ============================================================
+1          while the slice's ``rst_n`` is asserted
+1          at the first or second rising edge of ``clk_ring`` at which
+           ``rst_n`` is sampled high after its release
+0          at every later edge
+``~rst_n`` in ``test_mode``, which bypasses the synchronizer
+========== ============================================================
+
+A count read with the void bit set is not valid, because a reset clears all
+bits of the count at once and the capture can read a mix of old and cleared
+bits. A count read with the void bit clear is the count since the last
+release of ``rst_n``, that is 0 plus the failed reads since then, under the
+timing rule above. ``rst_ring_n`` changes neither the count nor the void
+bit, so after a ring reset alone the first capture that the ring accepts
+reads the count as it was.
 
 Each partition launches its ring output from a latch that is open while
 ``clk_ring`` is low. The ring still shifts one stage a cycle.
@@ -257,8 +320,8 @@ bypassed.
 ====================== ==============================================================================================
 Reset                  What it does
 ====================== ==============================================================================================
-``rst_n``              Clears the ``clk`` domain of every partition: pipelines, crossing counts, history, misalignment flags, request queues, staged and in-use configuration, the frame count. Frames in flight are lost. The ring buffer's contents are kept but never read before they are written again.
-``rst_ring_n``         Clears the ring: shift stages, configuration registers and the update flag. Traffic goes on. The reset configuration comes into force as stated under Configuration.
+``rst_n``              Clears the ``clk`` domain of every partition: pipelines, crossing counts, history, misalignment flags, request queues, staged and in-use configuration, the failure counts, the frame count. Frames in flight are lost. The ring buffer's contents are kept but never read before they are written again. The void bits read 1 as stated under Register ring.
+``rst_ring_n``         Clears the ring: shift stages, configuration registers and the update flag. Traffic goes on. The reset configuration comes into force as stated under Configuration. The failure counts and void bits are not affected.
 ====================== ==============================================================================================
 
 The minimum lengths are three ``clk`` periods for ``rst_n`` and two
@@ -334,7 +397,7 @@ Port                    Dir   Width  Function
 ``det_req_slot``        in    1      slot of the return, 0 or 1
 ``det_ret_valid``       out   1      detail return
 ``det_ret_slot``        out   1      slot of the request
-``det_ret_codes``       out   28     four folded codes, cell ``k`` in bits ``7k+6:7k``
+``det_ret_codes``       out   28     four folded codes, cell ``k`` in bits ``7k+6:7k``, 0 after a failed read
 ``ring_in``             in    1      ring input
 ``ring_shift``          in    1      shift
 ``ring_update``         in    1      update

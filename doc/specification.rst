@@ -26,7 +26,8 @@ Level           Contents                                              Estimate
 =============== ===================================================== ================
 ``tpg_slice``   linearizers, group sums, peak finders, fold units,    16,000 cells,
                 encoder, crossing count, ring buffer of four SRAMs,   4 SRAMs
-                detail fold, ring segment of 19 bits
+                detail fold, parity check and failure count, ring
+                segment of 28 bits
 ``tpg_top``     input and distribution registers, collection,         14,000 cells of
                 sorter, detail requests, packer, ring segment of      its own
                 8 bits, the four slices
@@ -111,8 +112,48 @@ keeps a table of 16 fractions, indexed by tag. Each crossing writes the
 fraction in force into the entry of its tag, and a detail request reads the
 entry of its tag.
 
-The parity bits are written but not checked. The check is the late change
-described below.
+Parity check
+~~~~~~~~~~~~
+
+Every detail read checks the even parity of both words that it reads, as
+they leave the SRAMs. All eight bytes of each word are checked, not only the
+four codes of the requested group, so a read checks 16 bytes. If any of them
+has an odd count of ones, the read fails. A failed read returns four zero
+cells in the cycle and with the slot of a good read, so the frame carries a
+zero detail and the return keeps its timing at the slice pins.
+
+Each bank registers the parities of the eight bytes in its word stage,
+beside the lane that it keeps, and ORs them after the register. The word's
+failure bit travels with the word through the hold registers of its request
+to the fold stage, which marks the read as failed if either word failed. The
+encode stage then loads zero instead of the four codes. The check of a
+whole word would not fit between the SRAM's read access and the word
+register at the slow corner, which is why only the byte parities are
+computed ahead of it (see Late change).
+
+Failure count
+~~~~~~~~~~~~~
+
+Each slice counts its failed reads in an 8-bit counter on ``clk``. A failed
+read adds one, whether one byte or all 16 failed, and the count saturates
+at 255. Only ``rst_n`` clears it, asynchronously like the rest of the
+``clk`` domain. ``rst_ring_n`` leaves it alone.
+
+The count is read over the ring as a status field of the slice segment. A
+Gray-coded copy is registered on ``clk``, passes two synchronizer stages on
+``clk_ring`` and is converted back to binary for the capture. The
+synchronizer is kept out of the ring reset, like that of the misalignment
+flags, so the first capture after a ring reset already reads the count.
+
+The capture also loads a void bit, which is 1 while the slice's ``rst_n`` is
+asserted and for two ``clk_ring`` cycles after its release. It comes from a
+two-stage synchronizer on ``clk_ring`` that ``rst_n`` clears asynchronously
+and that ``test_mode`` bypasses, like the reset synchronizers. A reset
+clears every bit of the count at once, so a capture near the reset can read
+a mix of old and cleared bits. The count's synchronizer has passed the
+cleared value by the time the void bit clears, so a count read with the void
+bit clear is the count since the reset. The exact rules are given under
+Register ring in *Tonale-TPG interface*.
 
 Top
 ~~~
@@ -197,11 +238,13 @@ Reset           Effect when asserted alone                     Minimum length
 =============== ============================================== ==================
 ``rst_n``       clears pipelines, crossing counts, history,    3 ``clk`` periods
                 flags, queues, staged and in-use
-                configuration and the frame count, loses
+                configuration, the failure counts and the
+                frame count, sets the void bits, loses
                 frames in flight, leaves the ring alone
 ``rst_ring_n``  clears the shift stages, configuration         2 ``clk_ring``
                 registers and update flag, traffic goes on     periods
-                and the reset configuration comes into force
+                and the reset configuration comes into force,
+                leaves the failure counts alone
 =============== ============================================== ==================
 
 The exact rules are given under Resets in *Tonale-TPG interface*. The ring
@@ -253,7 +296,10 @@ configuration registers to staging     ring to main       held static, copied on
 update flag                            ring to main       two-stage synchronizer in the top
 ring reset for the copy                ring to main       two-stage synchronizer in the top
 misalignment flags to the ring         main to ring       two-stage synchronizer per flag
+failure count to the ring              main to ring       Gray-coded register on ``clk``,
+                                                          two-stage synchronizer per bit
 reset releases                         port to each clock two-stage synchronizer per partition
+``rst_n`` release for the void bit     port to ring       two-stage synchronizer per slice
 ====================================== ================== ======================================
 
 Each of these paths is bounded by ``set_max_delay -ignore_clock_latency`` of
@@ -261,7 +307,11 @@ one ``clk`` period (7.485 ns), with ``set_false_path -hold``. The copy samples
 the configuration at least two ``clk`` edges after the flag that marks it has
 toggled, so a path shorter than one period has settled when it is sampled.
 The sticky flags change once until cleared, so a two-stage synchronizer per
-bit is enough. *Tonale-TPG constraints* lists the paths.
+bit is enough. The failure count steps by at most one per ``clk`` cycle, and
+each step changes one bit of its Gray copy. Because every path is shorter
+than one ``clk`` period, two steps cannot reach the synchronizer out of
+order, and a capture always reads a value that the count has held.
+*Tonale-TPG constraints* lists the paths.
 
 Contention
 ----------
@@ -273,6 +323,9 @@ write and read on one bank         the write wins and the read waits in its queu
 two reads on one bank              served in arrival order
 ring commands in one cycle         only the first of capture, update, shift acts
 flag set and clear in one cycle    the flag stays set
+failed read in a capture's cycle   the capture misses the read, every capture two
+                                   ``clk_ring`` and two ``clk`` periods later shows it
+failed read at a count of 255      the count stays at 255
 copy while an apply is pending     the apply waits eight cycles from the newer copy
 ``code_first`` in beat 1 or 2      ignored
 ================================== ==================================================
@@ -299,20 +352,46 @@ configuration copies. The SRAM (``tpg_sram_64x64``) and the synchronizers
 Late change
 -----------
 
-A parity check of the detail reads is planned as an ECO after closure. It has
-not been built.
+The parity check, the failure count and the void bit were added after the
+slice had been closed, as an ECO on the closed database, and release 1.0
+includes them. The frozen design without the late change has an 84-stage
+ring and no parity check.
 
-Each detail read will check the parity of words ``t`` and ``t+1``. If either
-word fails, the four returned cells are zero, and a saturating 8-bit counter
-in the slice counts the failing read. The count is Gray-coded into the ring
-domain and joins the slice's ring segment with a void bit. The void bit is set
-while the slice's ``rst_n`` is asserted and for two ``clk_ring`` cycles after
-it ends, and marks a count that a reset may have torn. The ring grows by
-9 bits per slice, from 84 to 120 stages, and *Tonale-TPG interface* will give
-the new bit map.
+The RTL change is a patch applied to a copy of the frozen sources. It
+touches only the slice, whose ports stay exactly as they were, so the top's
+RTL and netlist are unchanged and the top is only reassembled around the
+changed slice. The slice keeps its outline, pins and pin order. Every
+register of the frozen slice keeps its name, because the ECO matches
+registers by name and copies the input cones of the new and changed ones
+into the routed database. Zero cells are loaded by the existing encode
+registers, so the return keeps its timing at the pins. The change adds
+86 flip-flops per slice.
 
-The slice's outline, pins and pin order stay identical to the frozen slice,
-and the top is only reassembled. The ECO is a script on the frozen database,
-and its RTL and testbench changes are a patch applied to a copy. Its
-testbench injects errors through the SRAM model and shows them counted and
-zeroed.
+============================== ====== ======================================================
+Registers                      Flops  Content
+============================== ====== ======================================================
+``word_odd``                   32     parity of each byte of the word read, 8 per bank
+``this_fail``, ``next_fail``   10     failure of the held words, one of each per request
+``read_fail``                  1      failure of the read in the fold stage
+``fail_count``                 8      failure count on ``clk``
+``fail_gray``                  8      Gray copy of the count on ``clk``
+``u_count_sync``               16     two synchronizer stages of the count on ``clk_ring``
+``u_void_sync``                2      synchronizer of the void bit on ``clk_ring``
+``stages[27:19]``              9      status stages of the ring segment, ``G[27:19]``
+============================== ====== ======================================================
+
+Two groups of frozen registers change their next-state logic. The 28 encode
+registers of the returned cells load zero after a failed read, and stage
+``G[18]`` of each segment shifts from ``G[19]`` instead of ``ring_in``.
+
+The SRAM read access takes most of the cycle at the slow corner, which is
+why the parity is split across two stages. In R15's closed slice the read
+data reach the word registers with a worst slack of 0.66 ns at the slow
+corner (bank 2, the other banks 0.72 to 0.82 ns). The same paths have
+1.45 ns in the synthesized netlist without wires, so placement, wires and
+the scan flops take about 0.8 ns. Timed the same way, a check of the whole
+word ahead of the register (five gate levels) leaves 0.70 ns, about
+-0.1 ns once routed, and the byte parities alone (three levels) leave
+1.07 ns, about +0.3 ns once routed. The numbers before routing come from
+the flow's synthesis script on the patched sources, timed with OpenSTA at
+the slow corner. The ECO's own timing of the routed slice is the check.
