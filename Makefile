@@ -273,6 +273,7 @@ include scripts/signoff/checks.mk
 
 # Late change: patched sources, the slice's ECO and the top's reassembly
 include eco/eco.mk
+include eco/bench.mk
 include eco/flow.mk
 
 # Hand-off views of the released databases
