@@ -78,14 +78,8 @@
       "+test=ties_zero +seed=2",
       "+test=resets",
       "+test=ring_access",
-      "+test=frac_wrap",
-      "+test=fold_range",
-      "+test=detail_carry",
-      "+test=parity_this",
-      "+test=parity_next",
-      "+test=parity_both",
-      "+test=parity_untouched",
-      "+test=parity_saturate",
+      "+test=detail",
+      "+test=parity",
       "+test=r6_void"
     ]
   },
