@@ -312,3 +312,55 @@ Not covered
 The bench holds ``scan_en`` low and does not check ``scan_out``, because the
 flow stitches the scan chains after placement and the netlist's scan outputs
 then differ from the RTL's. Scan shift is therefore not exercised here.
+
+Late change
+-----------
+
+The parity check of detail reads is verified by its own copy of the bench,
+which ``make eco-src`` builds from the committed bench and the patches in
+``eco/``. You run it with ``make eco-bench``. The copy replaces the kit's SRAM
+model with ``tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv``, which flips stored
+bits on the requests that a test puts into the package ``tpg_sram_fault``,
+either at once or right after the next write of the address. The model follows
+the 120-stage ring and predicts the zeroed cells of every failing read and
+every captured count and void bit.
+
+The copy has twelve runs, the limit that sign-off allows. Nine are the frozen
+runs with the longer ring. ``detail`` runs ``frac_wrap``, ``fold_range`` and
+``detail_carry`` in turn, and ``parity`` runs the five parity tests below in
+turn, each with its own start-up, resets and closing checks.
+
+==================== ================================================================
+Test                 What it covers
+==================== ================================================================
+``parity_this``      one flipped bit in word t of the rank-0 group, 33 cases over
+                     every slice and beat, data and parity bits of all eight bytes
+``parity_next``      the same in word t+1
+``parity_both``      flips in both words of one read, three failing bytes in one
+                     word, both ranks of one frame, failures in two slices at once
+``parity_untouched`` flips in words that no detail read touches: the count stays 0
+                     and the frames are unchanged
+``parity_saturate``  100 to 376 failing reads on slice 0, the count held at 255
+                     through ``rst_ring_n`` and a ring write, then cleared by
+                     ``rst_n``
+``r6_void``          ``rst_n`` asserted in each ``clk_ring`` cycle from four before a
+                     capture to two after it, 29 cases, including two in ``test_mode``
+==================== ================================================================
+
+With eco/10-rtl.patch and eco/20-bench.patch applied, ``make eco-bench`` passes
+all twelve runs in 4.4 s. The parity run prints ``FIGURE parity_failing_reads
+522``, ``FIGURE parity_counts_checked 52`` and ``FIGURE parity_zeroed_returns
+522``, and ``r6_void`` prints ``FIGURE void_checks 27``. Each of four wrong
+copies of the RTL fails at least one run: a counter without saturation (parity),
+failing reads not zeroed (parity, r6_void), only word t checked (parity) and the
+void bit without its synchronizer (resets, r6_void).
+
+``make eco-bench-frozen`` runs the committed bench on the patched RTL. All
+twelve of its runs fail, as expected, because each one writes or reads the
+84-stage ring, so no frozen run is left that shows the unchanged behaviour
+directly. The frozen stimulus passes in the patched bench with the longer ring.
+
+The bench cannot show a torn Gray-coded read, which zero-delay simulation never
+produces, nor two flipped bits in one byte, which the parity check does not
+detect by design. The SRAM model's write-through, bit masks and BIST port are
+not exercised.
