@@ -27,14 +27,14 @@ export PIN_STRAP_CLEARANCE := 1.5
 export MAX_ROUTING_LAYER := TopMetal1
 export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
 # The spine and the strip need more of Metal2 to TopMetal1 than the slice.
-# The spine's south end, 90% full of cells below its 326 pins, overflowed by
-# 68 on the global routes of run R16 with 5% kept back on Metal4 and above;
-# trial routes of the tree's database cleared it with none kept back there,
-# and 0.35 on Metal2 still left one cell over once the slice antenna cells
-# were placed. Up to 10 such cells go on to the detailed router.
+# The spine is 80 to 99% full of cells along its length, most at its south
+# end below the 326 pins. With 30% kept back on Metal2, 15% on Metal3 and 5%
+# above, the global route of run R17's trial left 7 congested cells there,
+# which repair on the global routes cleared. With nothing kept back above
+# Metal3 (R16), the detailed router stalled at 720 violations.
 export GRT_ADJUST_METAL2 := 0.3
 export GRT_ADJUST_METAL3 := 0.15
-export GRT_ADJUST_UPPER := 0.0
+export GRT_ADJUST_UPPER := 0.05
 export ROUTE_OVERFLOW_LIMIT := 10
 
 # Repair hold on the global routes with less margin than the slice: the code
@@ -54,12 +54,14 @@ export ROUTE_VIOLATIONS_TO_ECO := 50
 # hold on the code inputs than sign-off did after a margin of 0.02 ns
 export ECO_HOLD_MARGIN := 0.04
 
-# Hold every net to 0.8 ns of slew in the flow, and repair it on the global
+# Hold every net to 1.0 ns of slew in the flow, and repair it on the global
 # routes with a margin of 25%. In run R15 the sorter's compare stage left
 # routing with a buf_1 on 0.22 pF and a nand4_1 on 0.12 pF (1.1 to 2.1 ns
 # of slew), which Liberty's limit of 2.5 ns let pass, and 1,245 nets read
-# over 0.6 ns already on the global routes.
-export FLOW_MAX_TRANSITION := 0.8
+# over 0.6 ns already on the global routes. A limit of 0.8 ns (R16) added
+# 7.7% of cell area by the tree stage and overflowed the spine on the global
+# routes (40 to 68 cells); 1.0 ns added 4.6%.
+export FLOW_MAX_TRANSITION := 1.0
 export REPAIR_MARGIN := 25
 export ECO_REPAIR_MARGIN := 10
 
