@@ -32,12 +32,19 @@ R14    157f58b   tpg_top     final     +0.072 (1)   0            +0.022 (1) 0   
 R15    2ed5581   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R15    520d1ed   tpg_top     final     -0.764       -3.376       -0.143     0            3          372,763
 R15    ea2129b   tpg_top     final     -0.629       -2.542       -0.081     0            3          372,451
+R16    187b43f   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R16    017a61c   tpg_top     route     +0.036 (2)   0            +0.138 (2) 7 (2)        724 (3)    388,175 (2)
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
 off or sign-off gives no single figure. Sign-off passed the top's slack at
 every mode and corner in R14. The DRC count of R15's top is sign-off's: one
 short and two Metal2 spacing faults.
+
+(2) on the global routes after repair, in the flow's merged mode; the
+global route left 7 congested cells, which the repair cleared. The cell area
+is the tree stage's. (3) detailed routing stopped at iteration 9, not
+converging.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -53,6 +60,7 @@ Records of the runs that decided something:
 - ``r10_signoff.rst``: the slice signed off, and the top's floorplan sized by global routing (R10 to R12).
 - ``r14_top_signoff.rst``: the slice's sign-off at RTL freeze (R13) and the top routed to GDS and signed off (R14).
 - ``r15_top_pins_scan.rst``: both levels rebuilt, the south pins kept clear of the straps, the scan segment after the slices and clock-slew repair (R15).
+- ``r16_top_slew_clock.rst``: the top's flow slew limit, capacitance margin and clock splits, a detailed route that did not converge, and trials for the next run (R16).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
