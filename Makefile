@@ -9,7 +9,9 @@ LEVEL ?= tpg_slice
 THREADS ?= 4
 SDC_MODE ?= merged
 SDC ?= flow/sdc/$(LEVEL).sdc
-VIEWS_FROM ?= place
+# Slice views come from its latest database, so that a later target never
+# writes them again from the placed slice
+VIEWS_FROM ?= $(if $(wildcard build/tpg_slice/final.odb),final,place)
 MODES := func shift
 
 include flow/config.mk
@@ -292,19 +294,24 @@ route-trial: $(BUILD_DIR)/place.odb
 	@python3 flow/congestion_regions.py $(BUILD_DIR)/trial/congestion.rpt \
 	  $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $(SLICE_LEF)) $(SPINE_WIDTH) $(STRIP_HEIGHT)
 
-# Full sign-off: both levels built to their GDS, the sign-off command on each,
-# then the project's own scripts; every part runs, and any failure fails
+# Full sign-off: both levels built to their GDS, the late change's ECO of the
+# slice and the top's reassembly, the sign-off command on each of the four
+# configurations, then the project's own scripts; every part runs, and any
+# failure fails
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIGS := tpg_slice tpg_top tpg_slice_eco tpg_top_eco
 .PHONY: signoff
 signoff: all-levels
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-slice eco-top
 	@failed=""; \
-	for level in tpg_slice tpg_top; do \
-	  echo "== $$level: signoff run"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== $$config: signoff run"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-flat-timing-eco || failed="$$failed flat-timing-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, both levels and the own checks"
+	echo "signoff: PASS, four configurations and the own checks"
 
 # Continuous integration: function, placement of the slice, early sign-off
 CI_OUT := build/ci

@@ -27,7 +27,7 @@ define expect_failure
 	echo "$(1): the faulty copy is rejected as expected"
 endef
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing check-flat-timing-fault \
+.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing check-flat-timing-fault check-flat-timing-eco \
   check-tm2 check-tm2-fault check-channels check-channels-fault check-outline check-outline-fault \
   own-checks own-checks-fault
 
@@ -63,6 +63,16 @@ check-flat-timing:
 ifeq ($(LEVEL),tpg_top)
 	@echo "== tpg_top: flat timing"
 	@$(check_env) scripts/signoff/flat_timing.sh
+else
+	@$(call at_top,$@)
+endif
+
+# Flat timing of the reassembled top with the ECO'd slice
+check-flat-timing-eco:
+ifeq ($(LEVEL),tpg_top)
+	@echo "== tpg_top: flat timing with the ECO'd slice"
+	@CHECK_STAGE=final CHECK_SLICE_STAGE=final ESTIMATE=0 FLAT_SLICE_DIR=build/eco/tpg_slice \
+	  FLAT_WORK_DIR=build/checks/flat_eco scripts/signoff/flat_timing.sh
 else
 	@$(call at_top,$@)
 endif

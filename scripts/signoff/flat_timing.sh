@@ -4,7 +4,9 @@
 set -euo pipefail
 trap 'echo "flat_timing: FAIL \"$BASH_COMMAND\" stopped with status $?"' ERR
 
-work=build/checks/flat
+work=${FLAT_WORK_DIR:-build/checks/flat}
+top_dir=${FLAT_TOP_DIR:-build/tpg_top}
+slice_dir=${FLAT_SLICE_DIR:-build/tpg_slice}
 estimate=${ESTIMATE:-0}
 rc_spread=${FLAT_RC_SPREAD:-0.11}
 mkdir -p "$work"
@@ -27,11 +29,15 @@ fi
 # Copy each database once, so that a rebuild during the run cannot mix two layouts
 for level in tpg_top tpg_slice; do
   stage=$top_stage
-  [ "$level" = tpg_slice ] && stage=$slice_stage
-  cp "build/$level/$stage.odb" "$work/$level.odb"
+  dir=$top_dir
+  if [ "$level" = tpg_slice ]; then
+    stage=$slice_stage
+    dir=$slice_dir
+  fi
+  cp "$dir/$stage.odb" "$work/$level.odb"
   CHECK_ODB=$work/$level.odb CHECK_NETLIST=$work/$level.v \
     openroad -no_init -no_splash -threads "$THREADS" -exit scripts/signoff/netlist.tcl > "$work/${level}_netlist.log" 2>&1
-  echo "flat_timing: $level netlist from $stage.odb"
+  echo "flat_timing: $level netlist from $dir/$stage.odb"
 done
 
 # Extract each level at both RC corners, or estimate each once

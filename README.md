@@ -73,7 +73,7 @@ Other targets:
 | `make place LEVEL=tpg_top` | top through placement, with the slice as a macro |
 | `make gds LEVEL=tpg_slice` | slice through the clock tree, routing, the timing ECO and fill to its GDS |
 | `make all-levels THREADS=8` | slice to GDS, its views from the routed database, then the top to GDS |
-| `make signoff THREADS=8` | `make all-levels`, then `signoff run` on both levels and the own checks; fails where any fails |
+| `make signoff THREADS=8` | `make all-levels`, the late change (`make eco-slice eco-top`), then `signoff run` on the four configurations and the own checks; fails where any fails |
 | `make own-checks` | the project's own scripts (outline, the top's floorplan and scan targets, scan shift, four-state reset, flat timing, TopMetal2 spacing, channels) |
 | `make own-checks-fault` | each own script on a faulty copy, which it must reject |
 | `make route-trial LEVEL=tpg_top` | a short global route of the placed top, its overflow summed by region |
