@@ -54,6 +54,12 @@ export ROUTE_VIOLATIONS_TO_ECO := 50
 # hold on the code inputs than sign-off did after a margin of 0.02 ns
 export ECO_HOLD_MARGIN := 0.04
 
+# Repair setup after routing to 0.2 ns: the nets that the ECO's repair
+# changes are timed on estimates until they are extracted. In run R17 a
+# margin of 0.03 ns left one sorter endpoint at -0.111 ns after extraction,
+# and a second round of the same left -0.128 ns; 0.2 ns gave +0.051 ns.
+export ECO_SETUP_MARGIN := 0.2
+
 # Hold every net to 1.0 ns of slew in the flow, and repair it on the global
 # routes with a margin of 25%. In run R15 the sorter's compare stage left
 # routing with a buf_1 on 0.22 pF and a nand4_1 on 0.12 pF (1.1 to 2.1 ns
