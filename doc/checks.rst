@@ -201,7 +201,8 @@ Results on the routed databases
 -------------------------------
 
 The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
-in run R15, the top after its second ECO run.
+in run R17, the slice from R16 and the top from R17's first ECO run (flat
+timing also on R17c's).
 
 ================================ =========================================================== ==========
 Check                            Figure                                                      Verdict
@@ -211,18 +212,26 @@ targets, ``tpg_top``             24 items, chains through slices 0 to 3 and then
 scan shift, ``tpg_slice``        chains of 328, 329, 328, 329 and 46 flops                   pass
 scan shift, ``tpg_top``          all five chains                                             pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
-flat timing                      ``func`` slow setup -0.578 ns, fast hold -0.063 ns          fail
+flat timing                      ``func`` slow setup -0.121 ns on one scan hop (R17c)        fail
 TopMetal2, ``tpg_top``           no gap under 5 µm beside a line wider than 5 µm             pass
 TopMetal2, ``tpg_slice``         no TopMetal2 line wider than 5 µm                           pass
 channels                         north channel 39.84 µm with no cells                        pass
 ================================ =========================================================== ==========
 
-Flat timing fails on the top's own misses, which sign-off also reports: the
-sorter's compare stage for setup and the scan links of the code registers
-for hold. The fault targets were last run in R14, where every one rejected
-its faulty copy with the expected message. In R15 only the target check's
-fault target was run again, on the top (a slice turned to R0), and it
-rejected the copy. A second faulty copy of the top moves the first top flop
+Flat timing fails on the scan hop from ``u_slice0``'s lockup latch into the
+first scan flop of ``u_slice1``. The top's SDC cuts the hops between
+partitions outside shift with ``-to`` on the slices' ``scan_in`` pins, and in
+the flat netlist those pins are hierarchical, so the cut does not reach the
+flop. Every other check of both modes and corners passes, hold by 0.034 ns
+at the fast corner. With the ECO'd slice (``make check-flat-timing-eco``),
+whose chains start at other flops, ``func`` passes at both corners.
+
+The fault targets ran on these databases: the slice's outline and scan shift
+copies on R16's slice, and the top's scan shift, reset, TopMetal2, channel
+and flat timing copies on R15's top. Every one rejected its faulty copy with
+the expected message. The target check's copies were run on R15's top (a
+slice turned to R0, rejected).
+A second faulty copy of the top moves the first top flop
 of chain 4 ahead of ``u_slice0``, and the check rejects it on the scan
 order alone::
 
