@@ -34,6 +34,9 @@ R15    520d1ed   tpg_top     final     -0.764       -3.376       -0.143     0   
 R15    ea2129b   tpg_top     final     -0.629       -2.542       -0.081     0            3          372,451
 R16    187b43f   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R16    017a61c   tpg_top     route     +0.036 (2)   0            +0.138 (2) 7 (2)        724 (3)    388,175 (2)
+R17    8dbdce0   tpg_top     final     -0.109       -0.109       +0.033     7 (2)        0          384,841
+R17c   545fef0   tpg_top     final     +0.051 (1)   0            +0.026 (1) 7 (2)        0          not recorded
+R17c   80043bd   slice ECO   final     +0.301       0            +0.015     0            0          274,613
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -61,6 +64,7 @@ Records of the runs that decided something:
 - ``r14_top_signoff.rst``: the slice's sign-off at RTL freeze (R13) and the top routed to GDS and signed off (R14).
 - ``r15_top_pins_scan.rst``: both levels rebuilt, the south pins kept clear of the straps, the scan segment after the slices and clock-slew repair (R15).
 - ``r16_top_slew_clock.rst``: the top's flow slew limit, capacitance margin and clock splits, a detailed route that did not converge, and trials for the next run (R16).
+- ``r17_top_closure.rst``: the top routed with the flow slew limit, its ECO margin, and the late change built as an ECO of the closed slice (R17, R17c).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
