@@ -41,19 +41,19 @@ tpg_top,bench_bank_wait_latency_cycles,26
 tpg_top,bench_crossings_per_kcycle,300
 tpg_top,bench_cycles,3393
 tpg_top,bench_latency_cycles,26
-tpg_top,cell_area_um2,384841
+tpg_top,cell_area_um2,384860
 tpg_top,core_area_um2,5.25817e+06
 tpg_top,die_area_um2,5.25817e+06
 tpg_top,excepted_endpoints,5537
 tpg_top,exceptions,12
-tpg_top,hold_slack_ns,0.033022
+tpg_top,hold_slack_ns,0.033099
 tpg_top,max_delays_ns,7.485
 tpg_top,period_ns,7.485
 tpg_top,power_mw,109.616
-tpg_top,setup_slack_ns,-0.109033
+tpg_top,setup_slack_ns,0.052596
 tpg_top,synth_cells,16775
 tpg_top,timed_endpoints,16860
-tpg_top,wire_length_um,2.2996e+06
+tpg_top,wire_length_um,2.29955e+06
 tpg_top_eco,bench_bank_wait_latency_cycles,26
 tpg_top_eco,bench_crossings_per_kcycle,300
 tpg_top_eco,bench_cycles,3873

@@ -10,16 +10,17 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 late change adds a parity check to every detail read, zeroes the cells of a
 failing read and counts the failures per slice over the register ring.
 
-**Status: not signed off, and release 1.0 not made.** The closed slice
-signs off, and so does the slice with the late change; the top is one run
-from it, and its reassembly with the late change has open items. The
+**Status: not signed off as a release, and release 1.0 not made.** The
+closed slice and the closed top sign off (SIGNOFF PASS), and so does the
+slice with the late change; flat timing and the top reassembled with the
+late change have open items. The
 figures below name their runs, which are described in
 [runs/README.rst](runs/README.rst).
 
 | Configuration | Verdict | Run, commit |
 | --- | --- | --- |
 | `signoff/tpg_slice.toml` (closed slice) | SIGNOFF PASS, 30 checks | R16, 187b43f |
-| `signoff/tpg_top.toml` (closed top) | R17: SIGNOFF OPEN, every check but slack passes (one endpoint at -0.109 ns); R17c: 26 checks passed so far, setup and hold among them, DRC and LVS still running at this commit | R17c, 545fef0 |
+| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks (setup +0.053 ns, hold +0.033 ns) | R17c, 545fef0 |
 | `signoff/tpg_slice_eco.toml` (slice with the late change) | SIGNOFF PASS, 30 checks | R17c, 80043bd |
 | `signoff/tpg_top_eco.toml` (top reassembled with it) | not signed off: 24 checks passed in its first run; its abstract check fails (see Open items), and the frozen check cannot take the unchanged top as its start | R17c, 80043bd |
 | flat timing, closed levels (`make check-flat-timing`) | fails on one scan hop, -0.121 ns | R17c |
@@ -47,7 +48,7 @@ rebuilds the closed design.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice: +0.413 ns setup, +0.063 ns hold; top: +0.052 ns setup and +0.033 ns hold in the reassembled top's sign-off timing of R17c's database (R17: -0.109 ns on one endpoint); slice with the late change: +0.301 ns setup, +0.015 ns hold; top with it: +0.052 ns setup, +0.033 ns hold | R16, R17c |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice: +0.413 ns setup, +0.063 ns hold; top: +0.053 ns setup, +0.033 ns hold; slice with the late change: +0.301 ns setup, +0.015 ns hold; top with it: +0.052 ns setup, +0.033 ns hold | R16, R17c |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 | bench, test=workload |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 | bench, test=workload |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,419 synthesized (16,670 with the late change) | R10, R17c |
@@ -112,7 +113,6 @@ Other targets:
 
 ## Open items
 
-- The closed top: R17c's sign-off run was not complete at this commit. R17 signed off every check but setup, which missed by 0.109 ns on one sorter endpoint; R17c's ECO with a setup margin of 0.2 ns reads +0.052 ns in the same timing of the reassembled top.
 - Flat timing of the closed levels fails on the scan hop from `u_slice0`'s
   lockup latch into `u_slice1`'s first scan flop (-0.121 ns in `func`). The
   top's SDC cuts the hops between partitions with `-to u_slice1/scan_in*`,
