@@ -126,7 +126,11 @@ if {$sdc_mode ne "shift"} {
   # They launch from lockup latches on the falling edge and cross the die, and
   # scan_en holds them unused in function. The chains enter u_slice0 straight
   # from the scan_in ports, which stay timed, so that the flow repairs their hold.
+  # The cut is stated both -to and -through the slices' scan inputs: -to where
+  # the slices are blocks, -through where flat timing reads them as
+  # hierarchical pins, which end no path.
   set_false_path -to [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
+  set_false_path -through [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
   set_false_path -through [get_pins {u_slice3/scan_out*}]
   set_false_path -to [get_ports scan_out*]
 }
