@@ -84,8 +84,11 @@ proc set_corner_rc {} {
 }
 
 # Scale extracted parasitics from the nominal rules to a corner
-proc scale_extracted {from to} {
-  set factor [expr {[rc_scale $to] / [rc_scale $from]}]
+# adjust_rc scales the values as extracted, not as last adjusted, so each
+# corner's factor is its own scale of the nominal rules. (A factor taken
+# relative to the slow corner gave the fast SPEF 0.786 of nominal, not 0.88.)
+proc scale_extracted {corner} {
+  set factor [rc_scale $corner]
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
 }
 
@@ -178,4 +181,79 @@ proc report_worst_paths {file count} {
   }
   close $handle
   puts "$::level: worst paths in $file"
+}
+
+# Keep an ECO's routes inside the area that the closed block's abstract
+# occupies, so that the abstract of the changed block stays the same.
+# ROUTE_INSIDE_LEF names the closed abstract; on each layer of its
+# obstructions, routing obstructions cover the die outside their box, set back
+# by the layer's minimum spacing, so that no new shape reaches past the box.
+# They are taken out again before the database is saved. Unset, nothing is done.
+proc fence_routes {} {
+  set ::route_fences {}
+  if {![info exists ::env(ROUTE_INSIDE_LEF)] || $::env(ROUTE_INSIDE_LEF) eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $::env(ROUTE_INSIDE_LEF)]
+  set in_obs 0
+  set layer ""
+  set boxes {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+      if {[dict exists $boxes $layer]} {
+        lassign [dict get $boxes $layer] a b c d
+        set box [list [expr {min($a, [lindex $box 0])}] [expr {min($b, [lindex $box 1])}] \
+          [expr {max($c, [lindex $box 2])}] [expr {max($d, [lindex $box 3])}]]
+      }
+      dict set boxes $layer $box
+    }
+  }
+  close $handle
+  if {[dict size $boxes] == 0} {
+    error "fence_routes: no obstruction read from $::env(ROUTE_INSIDE_LEF)"
+  }
+  set die [$block getDieArea]
+  set dx1 [$die xMin]
+  set dy1 [$die yMin]
+  set dx2 [$die xMax]
+  set dy2 [$die yMax]
+  dict for {name box} $boxes {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "fence_routes: layer $name of $::env(ROUTE_INSIDE_LEF) is not in the technology"
+    }
+    lassign $box x1 y1 x2 y2
+    set space [$layer getSpacing]
+    foreach rect [list [list $dx1 $dy1 [expr {$x1 - $space}] $dy2] [list [expr {$x2 + $space}] $dy1 $dx2 $dy2] \
+        [list $dx1 $dy1 $dx2 [expr {$y1 - $space}]] [list $dx1 [expr {$y2 + $space}] $dx2 $dy2]] {
+      lassign $rect a b c d
+      if {$c > $a && $d > $b} {
+        lappend ::route_fences [odb::dbObstruction_create $block $layer $a $b $c $d]
+      }
+    }
+  }
+  puts "$::level: [llength $::route_fences] routing obstructions keep the routes inside the obstructions of\
+    [file tail $::env(ROUTE_INSIDE_LEF)] on [dict size $boxes] layers"
+}
+
+proc unfence_routes {} {
+  if {![info exists ::route_fences]} {
+    return
+  }
+  foreach obstruction $::route_fences {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[llength $::route_fences] > 0} {
+    puts "$::level: [llength $::route_fences] routing obstructions taken out"
+  }
+  set ::route_fences {}
 }

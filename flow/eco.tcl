@@ -10,9 +10,9 @@ if {$::env(ECO_STEP) eq "extract"} {
   read_db $build/route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  scale_extracted typ slow
+  scale_extracted slow
   write_spef $build/eco_slow.spef
-  scale_extracted slow fast
+  scale_extracted fast
   write_spef $build/eco_fast.spef
   elapsed $start "eco extraction"
   exit
@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+fence_routes
 global_route -start_incremental
 set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 # Keep a margin where the level asks for one, since the nets that the repair
@@ -168,6 +169,7 @@ if {$drc > $to_keep} {
 }
 
 # The finish stage extracts and times the result
+unfence_routes
 report_stage eco
 save_stage eco
 elapsed $start eco

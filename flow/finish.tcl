@@ -44,9 +44,9 @@ set step [clock seconds]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-scale_extracted typ slow
+scale_extracted slow
 write_spef $build/final_slow.spef
-scale_extracted slow fast
+scale_extracted fast
 write_spef $build/final_fast.spef
 elapsed $step extraction
 

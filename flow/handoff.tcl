@@ -65,7 +65,7 @@ if {$view eq "extract"} {
   set nominal [lindex [corner_scale $output 1.0 typ] 0]
   foreach corner {slow fast} {
     set spef $::env(HANDOFF_SPEF_[string toupper $corner])
-    scale_extracted typ $corner
+    scale_extracted $corner
     write_spef_without_date $spef.tmp
     lassign [corner_scale $spef.tmp $nominal $corner] ratio scaled
     if {!$scaled} {

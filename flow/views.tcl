@@ -28,7 +28,7 @@ if {$stage in {cts route final}} {
 if {$stage in {route final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  scale_extracted typ $corner
+  scale_extracted $corner
   write_spef $views/tpg_slice_$corner.spef
   read_spef $views/tpg_slice_$corner.spef
   read_constraints
