@@ -4,6 +4,8 @@
 ECO_SLICE_SRC ?= $(ECO_SRC)
 ECO_REGISTERS ?= eco/registers.txt
 ECO_SLICE_START ?= build/tpg_slice/final.odb
+# The closed slice's abstract, whose obstructions bound the ECO's routes
+ECO_SLICE_ABSTRACT ?= build/tpg_slice/views/tpg_slice.lef
 ECO_TOP_START ?= build/tpg_top
 ECO_SLICE_DIR ?= $(ECO_DIR)/tpg_slice
 ECO_TOP_DIR ?= $(ECO_DIR)/tpg_top
@@ -14,7 +16,7 @@ define eco_progress
 tee $(1)/logs/$(2).log | { grep --line-buffered -E '^(tpg_slice|tpg_top|synth|stamp|eco_change|eco_proof|Error|ERROR|\[ERROR)' || true; }
 endef
 
-ECO_SLICE := LEVEL=tpg_slice BUILD_DIR=$(ECO_SLICE_DIR)
+ECO_SLICE := LEVEL=tpg_slice BUILD_DIR=$(ECO_SLICE_DIR) ROUTE_INSIDE_LEF=$(ECO_SLICE_ABSTRACT)
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE_DIR)/views/,tpg_slice.lef tpg_slice_slow.lib tpg_slice_typ.lib tpg_slice_fast.lib)
 ECO_LIBERTY := $(foreach lib,$(LIB_SLOW),read_liberty -lib $(lib);)
 
@@ -50,7 +52,7 @@ ECO_CHANGE_SETTINGS := SCAN_FLOP_CELL FLOP_CELL TIE_HI TIE_LO DONT_USE CTS_CLUST
   RC_SCALE_SLOW RC_SCALE_FAST
 
 $(ECO_SLICE_DIR)/route.sha1: $(ECO_SLICE_DIR)/synth.v FORCE
-	@echo "$(call settings,$(ECO_CHANGE_SETTINGS))" | flow/stamp.sh $@ $(ECO_SLICE_START) $(ECO_SLICE_DIR)/synth.v \
+	@echo "$(call settings,$(ECO_CHANGE_SETTINGS))" | flow/stamp.sh $@ $(ECO_SLICE_START) $(ECO_SLICE_ABSTRACT) $(ECO_SLICE_DIR)/synth.v \
 	  $(ECO_REGISTERS) flow/eco_change.tcl flow/eco_change.py $(BACKEND_INPUTS)
 
 $(ECO_SLICE_DIR)/route.odb: $(ECO_SLICE_DIR)/route.sha1
@@ -61,7 +63,7 @@ $(ECO_SLICE_DIR)/route.odb: $(ECO_SLICE_DIR)/route.sha1
 # Timing ECO with the flow's margins, then fill, netlist, DEF and extraction, by the flow's own scripts
 $(ECO_SLICE_DIR)/eco.sha1: $(ECO_SLICE_DIR)/route.odb FORCE
 	@echo "$(call settings,$(ECO_SETTINGS))" | flow/stamp.sh $@ \
-	  $(ECO_SLICE_DIR)/route.odb flow/eco.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+	  $(ECO_SLICE_DIR)/route.odb $(ECO_SLICE_ABSTRACT) flow/eco.tcl $(RCX_RULES) $(BACKEND_INPUTS)
 
 $(ECO_SLICE_DIR)/eco.odb: $(ECO_SLICE_DIR)/eco.sha1
 	@echo "== tpg_slice: timing ECO of the changed slice"
@@ -128,9 +130,12 @@ $(ECO_SLICE_DIR)/reports/eco_proof.txt: $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_D
 eco-proof: $(ECO_SLICE_DIR)/synth.v
 	$(eco_proof)
 
-# Reassembly of the top: its closed database as it is, streamed again with the changed slice
-ECO_TOP_FILES := final.odb final.def final.v final.spef final_slow.spef final_fast.spef
+# Reassembly of the top: its closed layout, read again with the changed slice's
+# abstract, and streamed again with the changed slice
+ECO_TOP_FILES := final.def final.v final.spef final_slow.spef final_fast.spef
 ECO_TOP_CONFIG := flow/config.mk flow/config_tpg_top.mk
+ECO_TOP := LEVEL=tpg_top BUILD_DIR=$(ECO_TOP_DIR) ECO_TOP_START=$(ECO_TOP_START) \
+  SLICE_LEF=$(ECO_SLICE_DIR)/views/tpg_slice.lef
 
 eco-top:
 	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc eco-slice-stages
@@ -139,14 +144,19 @@ eco-top:
 eco-top-stages: $(ECO_TOP_DIR)/final.gds
 
 $(ECO_TOP_DIR)/copy.sha1: FORCE | $(ECO_TOP_DIR)/logs
-	@echo "" | flow/stamp.sh $@ $(addprefix $(ECO_TOP_START)/,$(ECO_TOP_FILES))
+	@echo "" | flow/stamp.sh $@ $(addprefix $(ECO_TOP_START)/,final.odb $(ECO_TOP_FILES)) \
+	  $(ECO_SLICE_DIR)/views/tpg_slice.lef flow/eco_top.tcl flow/common.tcl $(ECO_TOP_CONFIG)
 
-# Copy the top's files, so that they stay with the layout streamed from them
+# Copy the top's files, so that they stay with the layout streamed from them,
+# and read its DEF again with the changed slice's abstract
 $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/copy.sha1
-	@echo "== tpg_top: closed database from $(ECO_TOP_START)"
+	@echo "== tpg_top: closed layout from $(ECO_TOP_START), with the changed slice's abstract"
 	@for file in $(ECO_TOP_FILES); do \
 	  cp $(ECO_TOP_START)/$$file $(ECO_TOP_DIR)/$$file.tmp && mv $(ECO_TOP_DIR)/$$file.tmp $(ECO_TOP_DIR)/$$file || exit 1; \
 	done
+	@ECO_TOP_STEP=core $(ECO_TOP) $(OPENROAD) flow/eco_top.tcl 2>&1 | $(call eco_progress,$(ECO_TOP_DIR),eco_top_core)
+	@ECO_TOP_STEP=reassemble $(ECO_TOP) $(OPENROAD) flow/eco_top.tcl 2>&1 | $(call eco_progress,$(ECO_TOP_DIR),eco_top)
+	@test -s $@ || { echo "eco-top: no reassembled database" >&2; exit 1; }
 
 $(ECO_TOP_DIR)/gds.sha1: $(ECO_TOP_DIR)/final.odb FORCE
 	@echo "" | flow/stamp.sh $@ $(ECO_TOP_DIR)/final.def flow/gds.py $(ECO_TOP_CONFIG) $(CELL_GDS) $(SRAM_GDS) \
