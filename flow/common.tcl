@@ -237,7 +237,12 @@ proc fence_routes {} {
         [list $dx1 $dy1 $dx2 [expr {$y1 - $space}]] [list $dx1 [expr {$y2 + $space}] $dx2 $dy2]] {
       lassign $rect a b c d
       if {$c > $a && $d > $b} {
-        lappend ::route_fences [odb::dbObstruction_create $block $layer $a $b $c $d]
+        # The router spaces wires from an obstruction by its design-rule width,
+        # which is its own width unless set: at the layer's minimum width, the
+        # closed wires along the box's edge stay clear of it and are not rerouted
+        set obstruction [odb::dbObstruction_create $block $layer $a $b $c $d]
+        $obstruction setEffectiveWidth [$layer getWidth]
+        lappend ::route_fences $obstruction
       }
     }
   }

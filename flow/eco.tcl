@@ -81,7 +81,6 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-fence_routes
 global_route -start_incremental
 set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 # Keep a margin where the level asks for one, since the nets that the repair
@@ -145,6 +144,9 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 set step [clock seconds]
 set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+# Fenced only for the detailed router: in the global router the fences took
+# capacity from the edge's gcells, and closed nets there were rerouted
+fence_routes
 detailed_route {*}$route_args
 set rounds 0
 while {[set antennas [check_antennas]] > 0 && $rounds < 3} {

@@ -291,6 +291,9 @@ set step [clock seconds]
 file delete -force $build/reports/route_drc.rpt
 set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/eco_change_maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+# Fenced only for the detailed router: in the global router the fences took
+# capacity from the edge's gcells, and closed nets there were rerouted
+fence_routes
 detailed_route {*}$route_args
 set rounds 0
 while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
@@ -314,5 +317,6 @@ foreach {key value} [list fill_removed $fill cells_created [dict size $created] 
   puts $handle "$key $value"
 }
 close $handle
+unfence_routes
 save_stage route
 elapsed $start eco_change
