@@ -296,22 +296,16 @@ route-trial: $(BUILD_DIR)/place.odb
 
 # Full sign-off: both levels built to their GDS, the late change's ECO of the
 # slice and the top's reassembly, the sign-off command on each of the four
-# configurations, then the project's own scripts; every part runs, and any
-# failure fails
+# configurations, then the project's own scripts and flat timing of the
+# reassembled top; every part runs, and any failure fails (flow/signoff.sh).
+# SIGNOFF_FLAGS="--release --record" makes it the release run.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CONFIGS := tpg_slice tpg_top tpg_slice_eco tpg_top_eco
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
-signoff: all-levels
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-slice eco-top
-	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "== $$config: signoff run"; \
-	  signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || failed="$$failed $$config"; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-flat-timing-eco || failed="$$failed flat-timing-eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, four configurations and the own checks"
+signoff:
+	@THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  flow/signoff.sh
 
 # Continuous integration: function, placement of the slice, early sign-off
 CI_OUT := build/ci

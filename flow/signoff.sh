@@ -1,0 +1,98 @@
+#!/bin/bash
+# Full sign-off: both closed levels built to their GDS, the late change's ECO
+# of the slice and the top's reassembly, the sign-off command on each of the
+# four configurations, the project's own scripts and flat timing of the
+# reassembled top. Every part runs, and any failure fails. The own scripts
+# are also run on faulty copies, each of which they must reject.
+#
+# What does not wait on the closed top runs beside it: the slice's sign-off,
+# the slice's ECO and the ECO'd slice's sign-off. The two tops' sign-off runs
+# then run, one after the other, beside the own scripts. Each part's log and exit status
+# are kept in $SIGNOFF_OUT/logs. THREADS pins the flow's thread count, so that
+# a run repeats exactly; SIGNOFF_JOBS gives each sign-off run its cores, and
+# SIGNOFF_FLAGS adds options to every sign-off run (--release, --record).
+
+set -uo pipefail
+threads=${THREADS:?THREADS is not set}
+jobs=${SIGNOFF_JOBS:-4}
+flags=${SIGNOFF_FLAGS:-}
+out=${SIGNOFF_OUT:-build/signoff}
+logs=$out/logs
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/*.rc
+configs="tpg_slice tpg_top tpg_slice_eco tpg_top_eco"
+make="make --no-print-directory THREADS=$threads"
+
+# Run one part with its log and exit status, and say how it ended
+part() {
+  local name=$1
+  shift
+  local start rc
+  start=$(date +%s)
+  echo "signoff: $name started"
+  "$@" > "$logs/$name.log" 2>&1
+  rc=$?
+  echo "$rc" > "$logs/$name.rc"
+  printf 'signoff: %s %s after %d min\n' "$name" "$([ "$rc" = 0 ] && echo ended || echo "FAILED (exit $rc)")" \
+    $(( ($(date +%s) - start) / 60 ))
+  return "$rc"
+}
+
+# One configuration; only SIGNOFF PASS passes, and OPEN or PARTIAL does not
+config() {
+  signoff run "signoff/$1.toml" -j "$jobs" $flags --out "$out/$1"
+  local rc=$?
+  tail -1 "$logs/$1.log" 2>/dev/null | grep -q '^SIGNOFF PASS' && return 0
+  [ "$rc" = 0 ] && return 3
+  return "$rc"
+}
+
+# The slice to its GDS and its views from the final database
+$make LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc gds || { echo "signoff: FAIL tpg_slice build"; exit 1; }
+$make LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc VIEWS_FROM=final views \
+  || { echo "signoff: FAIL tpg_slice views"; exit 1; }
+
+# Beside the top: the slice's sign-off, its ECO, and the ECO'd slice's sign-off
+(
+  part tpg_slice config tpg_slice
+  part eco-slice $make eco-slice && part tpg_slice_eco config tpg_slice_eco
+) &
+side=$!
+
+# The top to its GDS
+$make LEVEL=tpg_top BUILD_DIR=build/tpg_top SDC=flow/sdc/tpg_top.sdc VIEWS_FROM=final gds
+top=$?
+wait "$side"
+if [ "$top" != 0 ]; then
+  echo "signoff: FAIL tpg_top build"
+  exit 1
+fi
+
+# The top's reassembly, then both tops' sign-off beside the own scripts. The
+# two run one after the other, since each writes runs/signoff.csv under --record.
+part eco-top $make eco-top
+(
+  part tpg_top config tpg_top
+  test "$(cat "$logs/eco-top.rc")" = 0 && part tpg_top_eco config tpg_top_eco
+) &
+part own-checks $make own-checks
+part own-checks-fault $make own-checks-fault
+test "$(cat "$logs/eco-top.rc")" = 0 && part flat-timing-eco $make LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-flat-timing-eco
+wait
+
+# Verdict
+failed=""
+for config in $configs; do
+  verdict=$(tail -1 "$logs/$config.log" 2>/dev/null | grep '^SIGNOFF' || echo "no verdict")
+  echo "signoff: $config: $verdict"
+done
+for name in tpg_slice eco-slice tpg_slice_eco eco-top tpg_top tpg_top_eco own-checks own-checks-fault flat-timing-eco; do
+  if [ "$(cat "$logs/$name.rc" 2>/dev/null)" != 0 ]; then
+    failed="$failed $name"
+  fi
+done
+if [ -n "$failed" ]; then
+  echo "signoff: FAIL$failed (logs in $logs)"
+  exit 1
+fi
+echo "signoff: PASS, four configurations, the own checks, their faulty copies and flat timing of the reassembled top"
