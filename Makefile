@@ -298,14 +298,40 @@ route-trial: $(BUILD_DIR)/place.odb
 # slice and the top's reassembly, the sign-off command on each of the four
 # configurations, then the project's own scripts and flat timing of the
 # reassembled top; every part runs, and any failure fails (flow/signoff.sh).
-# SIGNOFF_FLAGS="--release --record" makes it the release run.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
+SIGNOFF_CONFIGS := tpg_slice tpg_slice_eco tpg_top tpg_top_eco
+.PHONY: signoff signoff-release
 signoff:
 	@THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  flow/signoff.sh
+
+# Release bars on each configuration. They compare the figures with
+# runs/signoff.csv, and the sign-off command refuses --record with --release,
+# so the release is 'make signoff SIGNOFF_FLAGS=--record', then this target.
+# The slices run side by side, then the tops; the tops read the slices'
+# reports of 'make signoff'.
+RELEASE_OUT := build/release
+signoff-release:
+	@mkdir -p $(RELEASE_OUT)
+	@for pair in "tpg_slice tpg_slice_eco" "tpg_top tpg_top_eco"; do \
+	  for config in $$pair; do \
+	    echo "== $$config: signoff run --release"; \
+	    signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$$config \
+	      > $(RELEASE_OUT)/$$config.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(tail -1 $(RELEASE_OUT)/$$config.log); \
+	  echo "signoff-release: $$config: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-release: FAIL$$failed (logs in $(RELEASE_OUT))"; exit 1; fi; \
+	echo "signoff-release: PASS, four configurations with the release bars"
 
 # Continuous integration: function, placement of the slice, early sign-off
 CI_OUT := build/ci

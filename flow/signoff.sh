@@ -10,7 +10,8 @@
 # then run, one after the other, beside the own scripts. Each part's log and exit status
 # are kept in $SIGNOFF_OUT/logs. THREADS pins the flow's thread count, so that
 # a run repeats exactly; SIGNOFF_JOBS gives each sign-off run its cores, and
-# SIGNOFF_FLAGS adds options to every sign-off run (--release, --record).
+# SIGNOFF_FLAGS adds options to every sign-off run (--record; the sign-off
+# command refuses --release with it, so the release bars are 'make signoff-release').
 
 set -uo pipefail
 threads=${THREADS:?THREADS is not set}
