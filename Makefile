@@ -130,6 +130,14 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	@echo "== $(LEVEL): layout picture"
 	@STAGE=place python3 flow/image.py 2>&1 | $(call progress,image)
 
+# Picture of a built stage, in any folder, without building it
+# (make LEVEL=tpg_top BUILD_DIR=build/eco/tpg_top SLICE_LEF=... picture)
+PICTURE_STAGE ?= final
+.PHONY: picture
+picture:
+	@test -f $(BUILD_DIR)/$(PICTURE_STAGE).def || { echo "picture: no $(BUILD_DIR)/$(PICTURE_STAGE).def" >&2; exit 1; }
+	@STAGE=$(PICTURE_STAGE) python3 flow/image.py
+
 # Stages after placement read both corners, and the top reads the slice's views of both
 BACKEND_INPUTS := flow/corners.tcl flow/common.tcl $(CONFIG_FILES) $(SDC)
 ifeq ($(LEVEL),tpg_top)

@@ -1,17 +1,13 @@
 #!/bin/bash
-# Full sign-off: both closed levels built to their GDS, the late change's ECO
-# of the slice and the top's reassembly, the sign-off command on each of the
-# four configurations, the project's own scripts and flat timing of the
-# reassembled top. Every part runs, and any failure fails. The own scripts
-# are also run on faulty copies, each of which they must reject.
-#
-# What does not wait on the closed top runs beside it: the slice's sign-off,
-# the slice's ECO and the ECO'd slice's sign-off. The two tops' sign-off runs
-# then run, one after the other, beside the own scripts. Each part's log and exit status
-# are kept in $SIGNOFF_OUT/logs. THREADS pins the flow's thread count, so that
-# a run repeats exactly; SIGNOFF_JOBS gives each sign-off run its cores, and
-# SIGNOFF_FLAGS adds options to every sign-off run (--record; the sign-off
-# command refuses --release with it, so the release bars are 'make signoff-release').
+# Full sign-off
+
+# Both levels are built to GDS, then the late change's ECO and the top's
+# reassembly, the sign-off command on the four configurations, the own
+# scripts with their faulty copies and flat timing of the reassembled top.
+# Every part runs, and any failure fails. The slice's sign-off and ECO run
+# beside the top's build. The tops' sign-off runs go one after the other,
+# since each writes runs/signoff.csv under --record. THREADS pins the flow's
+# thread count, so that a run repeats exactly.
 
 set -uo pipefail
 threads=${THREADS:?THREADS is not set}
