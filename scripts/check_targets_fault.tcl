@@ -19,22 +19,35 @@ if {[info exists ::env(FAULT_KIND)] && $::env(FAULT_KIND) eq "outline"} {
   exit
 }
 
+# Find the scan flop that a net feeds, through the buffers that placement
+# put on the flops' outputs
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
 # For the scan order, move the top's first flop of chain 4 ahead of u_slice0
 if {[info exists ::env(FAULT_KIND)] && $::env(FAULT_KIND) eq "scan_order"} {
   set slice_pin [[$block findInst u_slice0] findITerm "scan_in\[4\]"]
   set head [$slice_pin getNet]
   set tail [[[$block findInst u_slice3] findITerm "scan_out\[4\]"] getNet]
-  set first ""
-  foreach iterm [$tail getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      set first [$iterm getInst]
-    }
-  }
+  set first [scan_load $tail]
   set second ""
-  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      set second [$iterm getInst]
-    }
+  if {$first ne ""} {
+    set second [scan_load [[$first findITerm Q] getNet]]
   }
   if {$first eq "" || $second eq ""} {
     error "check_targets_fault: no top flops behind u_slice3/scan_out\[4\]"
