@@ -201,8 +201,8 @@ Results on the routed databases
 -------------------------------
 
 The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
-in run R17, the slice from R16 and the top from R17's first ECO run (flat
-timing also on R17c's).
+in the release run R18 (``make own-checks``), and flat timing also on the
+top reassembled with the late change (``make check-flat-timing-eco``).
 
 ================================ =========================================================== ==========
 Check                            Figure                                                      Verdict
@@ -210,28 +210,25 @@ Check                            Figure                                         
 outline, ``tpg_slice``           core 1330.08 x 669.06 µm, aspect 1.99, utilization 52.0%    pass
 targets, ``tpg_top``             24 items, chains through slices 0 to 3 and then the top     pass
 scan shift, ``tpg_slice``        chains of 328, 329, 328, 329 and 46 flops                   pass
-scan shift, ``tpg_top``          all five chains                                             pass
+scan shift, ``tpg_top``          chains of 1972, 1976, 1972, 1977 and 203 flops              pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
-flat timing                      ``func`` slow setup -0.121 ns on one scan hop (R17c)        fail
+flat timing                      ``func`` slow setup +0.073 ns, fast hold +0.041 ns           pass
+flat timing, late change         ``func`` slow setup +0.072 ns, fast hold +0.014 ns           pass
 TopMetal2, ``tpg_top``           no gap under 5 µm beside a line wider than 5 µm             pass
 TopMetal2, ``tpg_slice``         no TopMetal2 line wider than 5 µm                           pass
 channels                         north channel 39.84 µm with no cells                        pass
 ================================ =========================================================== ==========
 
-Flat timing fails on the scan hop from ``u_slice0``'s lockup latch into the
-first scan flop of ``u_slice1``. The top's SDC cuts the hops between
-partitions outside shift with ``-to`` on the slices' ``scan_in`` pins, and in
-the flat netlist those pins are hierarchical, so the cut does not reach the
-flop. Every other check of both modes and corners passes, hold by 0.034 ns
-at the fast corner. With the ECO'd slice (``make check-flat-timing-eco``),
-whose chains start at other flops, ``func`` passes at both corners.
+The top's SDC cuts the scan hops between slices outside shift both ``-to``
+and ``-through`` the slices' ``scan_in`` pins, because flat timing reads
+those pins as hierarchical pins, which end no path. With the ``-to`` cut
+alone, R17c's flat timing failed on the hop into ``u_slice1`` (-0.121 ns).
+Shift mode passes at both corners, hold by 0.041 ns at the fast corner.
 
-The fault targets ran on these databases: the slice's outline and scan shift
-copies on R16's slice, and the top's scan shift, reset, TopMetal2, channel
-and flat timing copies on R15's top. Every one rejected its faulty copy with
-the expected message. The target check's copies were run on R15's top (a
-slice turned to R0, rejected).
-A second faulty copy of the top moves the first top flop
+Every fault target ran on R18's databases (``make own-checks-fault``) and
+rejected its faulty copy with the expected message. The target check's
+first faulty copy turns a slice to R0. A second faulty copy of the top
+moves the first top flop, through the buffer that placement put behind it,
 of chain 4 ahead of ``u_slice0``, and the check rejects it on the scan
 order alone::
 

@@ -37,6 +37,9 @@ R16    017a61c   tpg_top     route     +0.036 (2)   0            +0.138 (2) 7 (2
 R17    8dbdce0   tpg_top     final     -0.109       -0.109       +0.033     7 (2)        0          384,841
 R17c   545fef0   tpg_top     final     +0.051 (1)   0            +0.026 (1) 7 (2)        0          not recorded
 R17c   80043bd   slice ECO   final     +0.301       0            +0.015     0            0          274,613
+R18    620568d   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R18    620568d   slice ECO   final     +0.301       0            +0.015     0            0          274,613
+R18    620568d   tpg_top     final     +0.040       0            +0.037     7 (2)        0          384,667
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -65,9 +68,12 @@ Records of the runs that decided something:
 - ``r15_top_pins_scan.rst``: both levels rebuilt, the south pins kept clear of the straps, the scan segment after the slices and clock-slew repair (R15).
 - ``r16_top_slew_clock.rst``: the top's flow slew limit, capacitance margin and clock splits, a detailed route that did not converge, and trials for the next run (R16).
 - ``r17_top_closure.rst``: the top routed with the flow slew limit, its ECO margin, and the late change built as an ECO of the closed slice (R17, R17c).
+- ``r18_release.rst``: the release run of 1.0, from a clean checkout: both levels, the late change and the reassembled top signed off (R18).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
 ``tpg_slice_place.png`` and ``tpg_top_place.png``; after routing, from R13
 (slice, the same layout as R15's) and R15's second ECO run (top):
-``tpg_slice_route.png`` and ``tpg_top_route.png``.
+``tpg_slice_route.png`` and ``tpg_top_route.png``. The released slice and
+top with the late change, from R18: ``tpg_slice_release.png`` and
+``tpg_top_release.png``.
