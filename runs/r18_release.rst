@@ -125,7 +125,7 @@ Results
 Figure                               tpg_slice       tpg_slice_eco   tpg_top        tpg_top_eco
 ==================================== =============== =============== ============== ==============
 record run                           PASS, 29 checks PASS, 30 checks PASS, 30       PASS, 31
-release run                          PASS, 30 checks PASS, 31 checks RELEASE_TOP    RELEASE_TOP_ECO
+release run                          PASS, 30 checks PASS, 31 checks PASS, 31       PASS, 32
 setup slack, slow (ns)               +0.413          +0.301          +0.040         +0.040
 hold slack, fast (ns)                +0.063          +0.015          +0.037         +0.037
 power, typical (mW)                  19.64           20.59           109.6          113.5
@@ -157,6 +157,13 @@ Own scripts on R18 (``make own-checks``, ``make check-flat-timing-eco``)::
 and with the reassembled top, fast hold +0.014 ns, flat timing PASS in 8
 checks. The own scan shift simulation runs on the closed levels; the ECO'd
 slice's chains were traced by the ECO's own log and not simulated.
+
+The release runs' last lines::
+
+   SIGNOFF PASS tpg_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tpg_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tpg_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tpg_top_eco: 32 passed; not applicable: rebuilt, faults
 
 Hand-off
 --------

@@ -26,8 +26,8 @@ each of them rejects its faulty copy. `signoff/pending` holds no row.
 | --- | --- | --- |
 | `signoff/tpg_slice.toml` (closed slice) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/tpg_slice_eco.toml` (slice with the late change) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | RELEASE_TOP |
-| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | SIGNOFF PASS, 31 checks | RELEASE_TOP_ECO |
+| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
 | flat timing, closed levels (`make check-flat-timing`) | PASS, 8 of 8 | |
 | flat timing, reassembled top (`make check-flat-timing-eco`) | PASS, 8 of 8 | |
 | own scripts (`make own-checks`), and their faulty copies (`make own-checks-fault`) | PASS, PASS | |
