@@ -46,9 +46,9 @@ The slice rebuilt to the same cell area, slack and sign-off figures as R13,
 R15 and R16. The top rebuilt to R17's placement, tree and global route, and
 its ECO stage, now timing hold on correctly scaled fast-corner parasitics,
 changed 62 cells where R17c's changed 90. The late change is a scripted ECO
-on the closed slice (`make eco-slice`; by sign-off's frozen check 618 cells added, 4 removed,
-3 resized and 1 moved, pins and outline unchanged) and the top is reassembled on the
-changed slice's abstract (`make eco-top`).
+on the closed slice (`make eco-slice`). By sign-off's frozen check it adds
+618 cells, removes 4, resizes 3 and moves 1, and keeps pins and outline.
+The top is reassembled on the changed slice's abstract (`make eco-top`).
 
 **RTL freeze** holds since commit 55c924d. The late change is a patch in
 `eco/` that make applies to a copy in the build folder, so `make` still
@@ -75,7 +75,7 @@ another source.
 | Slice outline | rectangular, near 2:1, frozen | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99; the late change keeps outline and pins |
 | Channels between slices without logic | at most 50 um | 39.84 um (own channel check) |
 | Static IR drop | 1.5% per level | slice 0.085%, top 0.184% |
-| Power, workload, typical corner | | slice 19.64 mW (20.59 mW with the late change), top with four slices 109.6 mW (113.5 mW with the late change) |
+| Power, workload, typical corner | | slice 19.64 mW (20.59 mW with the late change), top with four slices 109.6 mW (113.5 mW with the late change), an estimate, because sign-off counts each slice with its own run's figure |
 | Parity check | failing reads zeroed and counted | 522 failing reads injected, counted and zeroed, 52 counts and 27 void bits checked against the model |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, top 86.7% and 85%, top with the late change 90% and 85% |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches at every configuration |
