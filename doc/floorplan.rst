@@ -153,17 +153,18 @@ Die                 2959.68 x   2 x 1339.68 + 280.32, and 2 x 676.62 + 423.36
 
 The south slices are flush with the die's corners and leave the spine between
 them. The north slices are moved towards the centre line until the gap
-between them is 39.84 um, which leaves a column of 120.24 um at the west and
-east ends of the north half. The gap and the end columns hold no rows, so
-they carry only wires, and the grid needs no strap in them.
+between them is 39.84 um, which leaves a column of about 120 um at the west
+and east ends of the north half. The north slices stand on the 0.48 um
+grid, at 120.48 um and 1500.00 um. The gap and the end columns hold no
+rows, so they carry only wires, and the grid needs no strap in them.
 
 ============ ================== =============
 Instance     Origin (um)        Orientation
 ============ ================== =============
 u_slice0     0, 0               R0
 u_slice1     1620.00, 0         MY
-u_slice2     120.24, 1099.98    MX
-u_slice3     1499.76, 1099.98   R180
+u_slice2     120.48, 1099.98    MX
+u_slice3     1500.00, 1099.98   R180
 ============ ================== =============
 
 Everything the top's logic connects to lies near the die's vertical centre

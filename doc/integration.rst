@@ -8,12 +8,14 @@ beats. You receive it as one hard block, ``tpg_top``, which contains four
 placements of the hardened slice ``tpg_slice``. Its function and ports are
 specified in *Tonale-TPG specification* and *Tonale-TPG interface*.
 
-The figures come from run R15, which is the last build of both levels,
-and from the hand-off views written from R15's databases (``make handoff`` into
-``build/handoff_test``, see Hand-off views). The late change has not been
-built yet, so no figure here comes from it. A figure that rests on the
-abstract or timing model of a lower level, or on the typical corner alone,
-is called an estimate where it is given.
+The figures come from run R18, the release. R18 built both levels and the
+late change from a clean checkout of commit 620568d with an empty build
+folder (``make signoff THREADS=8``), and the four configurations were then
+signed off with ``--record`` and with ``signoff run --release``. The
+hand-off views were written by ``make handoff`` from R18's databases of the
+late change (see Hand-off views). A figure that rests on the abstract or
+timing model of a lower level, or on the typical corner alone, is called an
+estimate where it is given.
 
 Outline and pins
 ----------------
@@ -25,7 +27,7 @@ edge and towards the north on the west edge, and the pins follow the order
 of the file.
 
 ================================================= ====== ============== ====================== ===========================
-Pins, in order                                    Edge   Offsets (um)   Layers                 Position in R15 (um)
+Pins, in order                                    Edge   Offsets (um)   Layers                 Position in R18 (um)
 ================================================= ====== ============== ====================== ===========================
 ``code_valid``, ``code_first``,                   south  -130 to 130    Metal2 and Metal4      x = 1349.76 to 1609.44
 ``code_data[0:255]``, ``clk``, ``rst_n``,                               in turn
@@ -39,12 +41,15 @@ Pins, in order                                    Edge   Offsets (um)   Layers  
 
 The code and frame pins follow the lane order of the deserializers and the
 serializers, so you can route both buses to the block without crossing.
-The south pins keep 1.5 um clear of every TopMetal1 strap column of the
-block's grid (``PIN_STRAP_CLEARANCE``), which leaves 225 um of the 260 um
-for the 326 pins. The positions above are those of R15's abstract. In
-R15, ``code_data[103]`` still lay inside a strap column and shorted to VSS,
-and the pin placement was corrected after that run (see Status of the
-views), so take the pin positions of the release from its own LEF.
+The centre line of every south pin keeps 1.5 um clear of every TopMetal1
+strap column of the block's grid (``PIN_STRAP_CLEARANCE``), which leaves
+225 um of the 260 um for the 326 pins. The positions above are those of
+R18's abstract, ``tpg_top.lef`` of the hand-off. In R18 the south pins
+nearest to a strap column (``code_data[226]`` and ``frame_data[29]``) have
+their centre lines 1.52 um from its edge, and the LVS, DRC and routing
+checks of the top's sign-off passed. In R15, ``code_data[103]`` lay inside
+a strap column and shorted to VSS, and the pin placement was corrected
+after that run.
 
 Slice placements
 ~~~~~~~~~~~~~~~~
@@ -71,7 +76,7 @@ slices, and puts the slice's east half, which holds the pins, next to the
 die's vertical centre line, where the top's logic and the spine lie.
 
 =========== ============ ======================= ============= ====================
-Instance    Position     Origin in R15 (um)      Orientation   Pin edge faces
+Instance    Position     Origin in R18 (um)      Orientation   Pin edge faces
 =========== ============ ======================= ============= ====================
 u_slice0    south-west   0, 0                    R0            north
 u_slice1    south-east   1620.00, 0              MY            north
@@ -93,49 +98,78 @@ the block treats it as asynchronous to ``clk``. In ``shift`` mode the tester
 drives both clocks at 25 MHz.
 
 ``clk`` enters at the south edge between the code and frame pins (at
-x = 1556.16 um on Metal2 in R15), runs up the spine to the junction with
+x = 1556.16 um on Metal2 in R18), runs up the spine to the junction with
 the strip and from there along the strip to the four slice clock pins. Each
 slice takes ``clk`` in its pin cluster, 63 um east of the centre of its pin
 edge, and builds its own tree. The top's tree reaches the slice pins ahead
 of its own registers by about the slice's insertion delay, so that the
 registers of both levels see the same clock. ``clk_ring`` enters at the
-west edge beside the ring pins (y = 840.84 um on Metal3 in R15).
+west edge beside the ring pins (y = 840.84 um on Metal3 in R18).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delays below are read out of the Liberty files of R15. The
-slice's are those of R15's own slice views, which the top of R15 was built
-on. The top's are those of ``tpg_top_CORNER.lib``, written by ``make
-handoff`` from R15's databases with the slice's models loaded. Each figure
-is the rising edge's ``min_clock_tree_path`` to ``max_clock_tree_path``,
-from the clock pin to the registers, with no driving cell on the pin and
-without derates. The falling edge is at most 0.11 ns later.
+The insertion delays below are read out of the Liberty files that ``make
+handoff`` wrote from R18's databases of the late change. The slice's are
+those of ``tpg_slice_CORNER.lib``, the ECO'd slice's models. The top's are
+those of ``tpg_top_CORNER.lib``, written with the slice's hand-off models
+loaded. Each figure is the rising edge's ``min_clock_tree_path`` to
+``max_clock_tree_path``, from the clock pin, with no driving cell on the pin
+and without derates. The falling edge's figures lie within 0.05 ns of these,
+except for the top's ``clk_ring`` at the typical and fast corners.
 
 ==================== ================ ================ ================
 Clock                Slow (ns)        Typical (ns)     Fast (ns)
 ==================== ================ ================ ================
-slice ``clk``        0.905 to 1.515   0.579 to 0.966   0.399 to 0.673
-slice ``clk_ring``   0.265 to 0.290   0.174 to 0.193   0.122 to 0.138
-top ``clk``          0.699 to 2.852   0.468 to 1.859   0.327 to 1.284
-top ``clk_ring``     0.753 to 1.377   0.490 to 0.897   0.340 to 0.625
+slice ``clk``        0.912 to 2.038   0.584 to 1.312   0.402 to 0.894
+slice ``clk_ring``   0.290 to 0.387   0.193 to 0.264   0.133 to 0.185
+top ``clk``          0.668 to 0.718   0.446 to 0.480   0.312 to 0.333
+top ``clk_ring``     0.804 to 1.220   0.709 to 0.546   0.490 to 0.383
 ==================== ================ ================ ================
 
-The top's figures are estimates, because the top's models time each slice
-by the slice's own model. In R15's final stage the latest sink of the top's
-``clk`` was a code input register at the spine
-(``u_code_input.edge_data[143]_reg``). For comparison, R15's sign-off put
-the mean ``clk`` arrival at the top's port registers at 2.72 ns (slow),
-1.73 ns (typical) and 1.18 ns (fast), with the buffer of the SDC driving
-the pin and the 5% derates applied.
+The top's figures in R18 are not the insertion delay to its registers, and
+you must not balance your tree to them. ``write_timing_model`` picks the
+earliest and the latest sink of a clock by their latency with a slice's own
+clock tree path added, and then writes only the part of that latency that
+lies in the top. In R18 both sinks of ``clk`` are slice clock pins at every
+corner, so the top's ``clk`` figures are close to the arrival at those pins
+and leave out the slices' trees. At the typical and fast corners the latest
+sink of ``clk_ring`` is a slice pin as well, which is why its maximum lies
+below its minimum there. The late change moved the latest sink of ``clk``
+into a slice. The ECO hangs some of its new flops on distant leaves of the
+slice's tree, which now reaches 2.038 ns at the slow corner against
+1.515 ns in the closed slice.
 
-Balance your clock tree to the top's ``clk`` pin with these figures. The
-setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count from
-the pin and already contain the insertion delay. The code inputs need
-0.52 to 1.93 ns of hold after the edge at the pin at the slow corner and
-0.41 to 0.91 ns at the fast corner (hand-off test on R15), so the registers
-that drive ``code_data`` must be clocked close to the top's own insertion
-delay, or their paths need hold delay.
+The latency from the top's pins to the registers of both levels was read
+with ``report_clock_latency -include_internal_latency`` in sessions set up
+as the hand-off's model sessions, on the same databases and parasitics.
+These sessions wrote models identical to the hand-off's. The rising edge's
+latency is as follows, and the falling edge's lies within 0.06 ns of it.
+
+==================== ================ ================ ================
+Clock                Slow (ns)        Typical (ns)     Fast (ns)
+==================== ================ ================ ================
+top ``clk``          1.546 to 2.793   1.007 to 1.816   0.698 to 1.244
+top ``clk_ring``     1.050 to 1.280   0.673 to 0.837   0.466 to 0.587
+==================== ================ ================ ================
+
+These figures are estimates, because each slice is timed by its own model.
+The earliest ``clk`` sink lies in ``u_slice1`` and the latest in
+``u_slice2``. The top was balanced on the closed slice's models, and its
+own registers see ``clk`` at up to 2.773 ns at the slow corner. In R18's
+final stage of the top the latest of them was a sorter register in the
+strip (``u_sorter.arrival_data[9]_reg``). For comparison, R18's sign-off of
+the top put the mean ``clk`` arrival at the top's port registers at 2.58 ns
+(slow), 1.64 ns (typical) and 1.12 ns (fast), with the buffer of the SDC
+driving the pin and the 5% derates applied.
+
+Balance your clock tree to the top's ``clk`` pin with the latency figures.
+The setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count
+from the pin and already contain the insertion delay. The code inputs need
+0.98 to 1.73 ns of hold after the edge at the pin at the slow corner and
+0.50 to 0.78 ns at the fast corner (hand-off of R18), so the registers that
+drive ``code_data`` must be clocked close to the top's own insertion delay,
+or their paths need hold delay.
 
 Timing budgets
 --------------
@@ -247,21 +281,27 @@ fast      fast_1p32V_m40C            fast_1p32V_m55C                    minimum 
 
 The hand-off extracts each level's routed wires at nominal RC and scales
 resistance and capacitance alike, as the flow does. Sign-off scales only
-the capacitance by the same factors. The released ``final_fast.spef`` is
-not used, because the finish stage scales it from the slow corner, and in
-R15 it carries 0.7857 of the nominal capacitance at both levels instead of
-0.88. The hand-off's own SPEFs read 1.1200 and 0.8800 (hand-off test on
-R15).
+the capacitance by the same factors. Since commit 6a2e60c the finish stage
+scales each corner from nominal, so the released ``final_slow.spef`` and
+``final_fast.spef`` are scaled as their corners need. In R18
+``final_fast.spef`` holds 0.8800 of the total capacitance of ``final.spef``
+at both levels (176.52 of 200.59 pF in the closed slice, 190.58 of
+216.57 pF in the ECO'd slice and 398.87 of 453.26 pF in the top), and
+``final_slow.spef`` holds 1.1200. Every resistance above 0.01 ohm in the
+closed slice and in the top is scaled by the same factors. Before that commit the fast
+corner was scaled from the slow one and carried 0.7857 of nominal (R15).
+The hand-off's own SPEFs read 1.1200 and 0.8800 at both levels in R18, and
+the slice's equal its released ``final_slow.spef`` and ``final_fast.spef``
+but for the date line.
 
 Each timing model is written in an OpenROAD session of its own, with one
 corner loaded, the clocks propagated and no driving cell on the clock
 ports. It is written in the flow's ``merged`` mode, in which neither
 ``test_mode`` nor ``scan_en`` is held, so that one model keeps the arcs of
 both sign-off modes. A model carries no derate, and your timing applies its
-own. The hand-off's slow and typical models of R15's slice are byte for
-byte the slice views that the flow wrote in R15, and its fast model differs
-from them by at most 0.00001 ns, from the rounding of the scaled
-parasitics.
+own. The hand-off's slow and typical models of R18's slice are byte for
+byte the views that ``make eco-slice`` wrote in R18, and its fast model
+differs from them in 11 values, by at most 0.00001 ns.
 
 The SDC of each mode is the flow's SDC as the timer reads it once the
 clocks are propagated. Its port budgets name the register nearest the mean
@@ -275,7 +315,7 @@ Power
 
 The supply nets are VDD and VSS. The block's supply pins are horizontal
 TopMetal2 straps, 4 um wide, at a pitch of 50.4 um, which run across the
-whole width of the block. The abstract written from R15's top has 35 VDD
+whole width of the block. The abstract written from R18's top has 35 VDD
 straps, centred at y = 35.2 + 50.4k um, and 36 VSS straps, centred at
 y = 10.0 + 50.4k um. TopMetal2 is the kit's top layer, so you join the
 chip's grid to these straps at the west and east edges of the block, in
@@ -285,7 +325,7 @@ straps, keep the PDK's TM2.bR spacing of 5 um between lines wider than
 
 Inside, each strap is joined through TopVia2 to the slices' supply pins
 and to the top's own TopMetal1 straps. The slice's supply pins are
-vertical TopMetal1 straps, 13 for VDD and 13 for VSS in R15's slice
+vertical TopMetal1 straps, 13 for VDD and 13 for VSS in R18's slice
 abstract, 4 um wide at a pitch of 100.8 um. The SRAMs' ``VDD!``
 and ``VDDARRAY!`` join VDD, and ``VSS!`` joins VSS, on the slice's Metal5
 straps.
@@ -293,14 +333,17 @@ straps.
 ============================ ============================= ================================
 Figure                       Value                         Source
 ============================ ============================= ================================
-slice power                  19.64 mW                      R15 sign-off of the slice
-top power, slices included   110.6 mW (92 mA at 1.20 V)    R15 sign-off of the top, second
-                                                           ECO run
+slice power                  20.59 mW                      R18 sign-off of the slice with
+                                                           the late change (closed slice
+                                                           19.64 mW)
+top power, slices included   113.5 mW (95 mA at 1.20 V)    R18 sign-off of the top with
+                                                           the late change (closed top
+                                                           109.6 mW)
 ============================ ============================= ================================
 
 Both figures are estimates. They are taken at the typical corner alone, on
 the testbench's workload, and the top counts each slice with the power of
-the slice's own run (4 x 19.64 mW).
+the slice's own run (4 x 20.59 mW).
 
 IR drop
 ~~~~~~~
@@ -311,18 +354,19 @@ the two levels add. The drop in the chip's grid up to the TopMetal2
 straps is outside that share.
 
 ============ ====================== ====================== ======================
-Rail         Slice (R15)            Top (R15, second ECO)  Sum
+Rail         Slice (R18)            Top (R18)              Sum
 ============ ====================== ====================== ======================
-VDD          0.085% (1.02 mV)       0.195% (2.33 mV)       0.28%
-VSS          0.061% (0.73 mV)       0.252% (3.02 mV)       0.31%
+VDD          0.085% (1.02 mV)       0.134% (1.61 mV)       0.22%
+VSS          0.060% (0.72 mV)       0.184% (2.21 mV)       0.24%
 ============ ====================== ====================== ======================
 
-These figures are estimates. Sign-off takes them at the typical corner's
+These figures are those of the configurations with the late change, and
+they are estimates. Sign-off takes them at the typical corner's
 workload power, and it feeds each net over every one of its pin shapes, on
 TopMetal1 for the slice and on TopMetal2 for the top. At the top each
 slice is seen by its abstract. If you feed a strap at its two ends only,
 *Tonale-TPG floorplan* estimates 10.7 mV (0.9%) at its middle for 245 mA,
-which scales to about 4 mV (0.3%) at R15's 92 mA.
+which scales to about 4 mV (0.3%) at R18's 95 mA.
 
 Reset sequence
 --------------
@@ -391,7 +435,7 @@ A slice segment ``G[27:0]``:
 
 The void bit is set while the slice's ``rst_n`` is asserted and for two
 ``clk_ring`` cycles after it ends, and marks a count that a reset may have
-torn. The closed slice of R15 has the 84-stage ring without the count and
+torn. The closed slice of R18 has the 84-stage ring without the count and
 the void bit (``R[83:0]``, segments of 19 bits).
 
 A change never splits a crossing. The bounds under Configuration in
@@ -417,21 +461,28 @@ are clocked by ``clk`` and chain 4 by ``clk_ring``. Chain ``k`` enters
 top's own flops. Each partition ends each chain on a lockup latch, which
 adds no shift cycle.
 
-======== ================ ============== ====================
-Chain    Flops per slice  Top's flops    Flops in the chain
-======== ================ ============== ====================
-0        328              660            1,972
-1        329              660            1,976
-2        328              660            1,972
-3        329              661            1,977
-4        46               19             203
-======== ================ ============== ====================
+======== ============== ============== ============ ============== ==============
+Chain    Flops per      Flops per      Top's flops  Flops in the   Flops in the
+         slice, closed  slice, late                 chain, closed  chain, late
+                        change                                     change
+======== ============== ============== ============ ============== ==============
+0        328            364            660          1,972          2,116
+1        329            333            660          1,976          1,992
+2        328            344            660          1,972          2,036
+3        329            332            661          1,977          1,989
+4        46             73             19           203            311
+======== ============== ============== ============ ============== ==============
 
-The lengths are those of R15. R15's global placement logs of both levels
-print them, and a trace of R15's final netlists gives the same counts.
-Load and unload therefore take 1,977 shift cycles. The late change adds
-flops to the slice, and it may add them to the slice's chains, so take the
-lengths of the release from the late change's own build.
+The lengths are those of R18. The global placement logs of both levels
+print the closed lengths, and the late change's log of the slice
+(``eco_change.log``) prints each chain's length before and after the
+change. A trace of R18's final netlists gives the same counts, with every
+chain entering ``u_slice0`` from ``scan_in[k]``, passing slices 0 to 3 and
+then the top's flops, and ending on the top's lockup latch. The released
+block has the late change, so load and unload take 2,116 shift cycles
+(1,977 with the closed slice). The ECO stitches each new flop in where it
+adds the least wire, without regard to the chains' lengths, which leaves
+them uneven.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset pins
@@ -442,14 +493,31 @@ Late change
 -----------
 
 The late change adds the parity check of the detail reads (see Late change
-in *Tonale-TPG specification*). It is applied by a scripted ECO stage on
-the closed slice, ``flow/eco_change.tcl``, which ``make eco-slice`` runs,
-and the top is then reassembled on the changed slice by ``make eco-top``.
+in *Tonale-TPG specification*). ``make eco-slice`` applies it as a scripted
+ECO on the closed slice's database. ``flow/eco_change.tcl`` adds, places,
+hooks up and routes the changed logic, and the flow's own ``eco.tcl`` and
+``finish.tcl`` then repair timing and write the slice's files. During the
+ECO's detailed routes, routing obstructions on the die outside the box of
+the closed slice's abstract obstructions keep the new wires inside that
+box (12 obstructions on 6 layers in R18), and they are taken out before
+the database is saved. The ECO'd slice's abstract therefore has the same
+obstructions as the closed one, and in R18 the two abstracts are identical
+byte for byte.
+
+``make eco-top`` then reads the closed top's DEF again against the ECO'd
+slice's LEF (``flow/eco_top.tcl``), sets the closed top's core area, which a
+DEF does not carry, and writes ``build/eco/tpg_top/final.odb``. It checks
+die, core and the counts of cells, nets and pins against the closed top,
+and in R18 all of them were equal. The top's cells, wires and pins are
+therefore the closed top's, its netlist, DEF and SPEFs are copies of the
+closed top's files, and its GDS is streamed again with the ECO'd slice.
+
 Their outputs are ``build/eco/tpg_slice/`` and ``build/eco/tpg_top/``, with
 the same file names as a closed level. The slice keeps its outline, its
-pins and its pin order, so the slice placements above stay as they are,
-and the ring grows from 84 to 120 stages. ``make handoff`` reads these two
-folders by default.
+pins and its pin order, so the slice placements above stay as they are.
+The ring grows from 84 to 120 stages, and the longest scan chain from 1,977
+to 2,116 flops (see Scan). ``make handoff`` reads these two folders by
+default.
 
 Hand-off views
 --------------
@@ -499,28 +567,27 @@ Liberty files, because ``write_sdc`` states none. The nominal SPEF of each
 level stays in ``work/``, every session's log in ``logs/`` and the stamps
 in ``stamps/``.
 
-To test the target on R15's databases, run::
+In R18 the target was run once on the release's databases, with the
+default release and an empty output folder::
 
-   make handoff HANDOFF_SLICE=/var/cache/tpg/build_r15_slice \
-     HANDOFF_TOP=/var/cache/tpg/build_r15_top HANDOFF_DIR=build/handoff_test
+   make handoff HANDOFF_THREADS=3
 
-From an empty folder this took 3 min 30 s on 3 threads and wrote the 20
-views, 195 MB in all. A second run from an empty folder took 3 min 33 s
-and gave the same manifest.
+It took 4 min 55 s on 3 threads, beside other jobs of the machine, and
+wrote the 20 views, 199 MB in all.
 
 ========================= ============== ========================= ==============
 Slice view                Bytes          Top view                  Bytes
 ========================= ============== ========================= ==============
-``tpg_slice.gds``         23,823,894     ``tpg_top.gds``           63,089,716
+``tpg_slice.gds``         24,777,256     ``tpg_top.gds``           63,503,236
 ``tpg_slice.lef``         34,217         ``tpg_top.lef``           74,778
-``tpg_slice.v``           2,175,040      ``tpg_top.v``             2,681,554
-``tpg_slice_slow.lib``    153,504        ``tpg_top_slow.lib``      228,891
-``tpg_slice_typ.lib``     153,502        ``tpg_top_typ.lib``       228,891
-``tpg_slice_fast.lib``    153,504        ``tpg_top_fast.lib``      228,894
-``tpg_slice_slow.spef``   18,864,454     ``tpg_top_slow.spef``     32,015,972
-``tpg_slice_fast.spef``   18,875,699     ``tpg_top_fast.spef``     32,041,287
-``tpg_slice_func.sdc``    80,067         ``tpg_top_func.sdc``      145,856
-``tpg_slice_shift.sdc``   80,243         ``tpg_top_shift.sdc``     145,051
+``tpg_slice.v``           2,256,855      ``tpg_top.v``             2,786,883
+``tpg_slice_slow.lib``    153,744        ``tpg_top_slow.lib``      229,135
+``tpg_slice_typ.lib``     153,741        ``tpg_top_typ.lib``       229,134
+``tpg_slice_fast.lib``    153,743        ``tpg_top_fast.lib``      229,134
+``tpg_slice_slow.spef``   19,761,630     ``tpg_top_slow.spef``     31,973,254
+``tpg_slice_fast.spef``   19,773,854     ``tpg_top_fast.spef``     31,997,721
+``tpg_slice_func.sdc``    75,689         ``tpg_top_func.sdc``      151,691
+``tpg_slice_shift.sdc``   75,865         ``tpg_top_shift.sdc``     150,211
 ========================= ============== ========================= ==============
 
 To time the block flat, link ``tpg_top.v`` with ``tpg_slice.v``, read the
@@ -530,36 +597,45 @@ with ``-path u_sliceN``.
 Status of the views
 -------------------
 
-The slice of R15 passed sign-off in full. The top of R15 did not: its
-second ECO run read -0.629 ns of setup at the slow corner and -0.081 ns of
-hold at the fast corner, 376 ps of clock-pin slew at the typical corner,
-and one short between VSS and ``code_data[103]`` (see run R15). The views
-of R15 therefore serve only to test the hand-off, and the release is the
-late change's.
+R18 is the release, and the hand-off views are written from its databases
+with the late change. The release sign-off (``signoff run --release``)
+passed all four configurations (SIGNOFF PASS), with 30 checks for the
+closed slice, 31 for the slice with the late change, 31 for the closed top
+and 32 for the top with the late change.
 
-The following was run on the hand-off:
+The following was run on the hand-off in R18:
 
-* ``make handoff`` on R15's databases into ``build/handoff_test``, twice
-  from an empty folder, and again with every view up to date (2 s).
-* The target with one view emptied (``tpg_top_shift.sdc``). It failed with
-  ``handoff: FAIL ... is missing or empty``, removed the manifest, and
-  wrote the view again once it was deleted. With the slice's typical model
-  emptied, the top's typical model was written again from it and failed on
-  its syntax.
-* The default release, which failed at its first stamp because
-  ``build/eco/tpg_slice/final.gds`` does not exist yet.
-* A comparison of the hand-off slice views with R15's slice views (the
-  abstract and the slow and typical models are identical).
+* ``make handoff`` on R18's databases of the late change, once, from an
+  empty folder. It wrote the 20 views and the manifest.
+* A comparison of the hand-off slice views with the ECO'd slice's own
+  files. The GDS, the netlist, the abstract and the slow and typical models
+  are identical, the fast model differs in 11 values by at most
+  0.00001 ns, and both SPEFs equal ``final_slow.spef`` and
+  ``final_fast.spef`` but for the date line. The ECO'd slice's abstract is
+  also identical to the closed slice's.
+* A comparison of the hand-off top views with the reassembled top's files.
+  The GDS and the netlist are identical, and both SPEFs hold the same
+  total capacitance as ``final_slow.spef`` and ``final_fast.spef``. They
+  were not compared net by net.
 * A comparison of both levels' ``func`` and ``shift`` SDCs with the
-  constraints that R15's sign-off read at each corner. They differ only in
-  the number of digits, in the unit of the loads (fF in sign-off's) and in
-  the registers that the port budgets name.
+  constraints that R18's release sign-off read at each corner, in all four
+  configurations. Sorted line by line, they differ only in the number of
+  digits, in the unit of the loads (fF in sign-off's) and in the registers
+  that the port budgets name.
+* The top's timing models written again at each corner, with the latency
+  report quoted under Insertion delay.
+* A trace of the scan chains in R18's final netlists (see Scan).
 
 The following was not run:
 
-* The hand-off of the late change, and of the closed levels
-  (``HANDOFF_RELEASE=closed``), which are being rebuilt.
+* The hand-off of the closed levels (``HANDOFF_RELEASE=closed``), a second
+  run from an empty folder, a run with every view up to date and the runs
+  with a view emptied. Those were run on R15's databases before commit
+  6a2e60c changed the extraction session, and were not repeated.
 * Sign-off, flat timing or any chip-level timing on the hand-off views.
 * A check of ``tpg_top.lef`` against ``tpg_top.gds``, or of the hand-off
   GDS with the kit's decks. The GDS files are byte copies of the released
   ones.
+* A scan shift of the chains with the late change. The project's own scan
+  check shifted the chains of the closed levels in R18 (see Scan shift in
+  *Tonale-TPG sign-off scripts*).

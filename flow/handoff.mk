@@ -38,8 +38,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v $(HANDOFF_CORN
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
 # Parasitics of a level at a corner, extracted here at nominal RC and scaled
-# to maximum and minimum RC. The released final_fast.spef is not used, because
-# the finish stage leaves it at 0.88 / 1.12 of nominal (R15, both levels).
+# to maximum and minimum RC, so that the views do not rest on the flow's SPEFs
 handoff_spef_slow = $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
 handoff_spef_typ = $(HANDOFF_WORK)/$(1)_typ.spef
 handoff_spef_fast = $(HANDOFF_DIR)/$(1)/$(1)_fast.spef

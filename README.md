@@ -137,6 +137,19 @@ Other targets:
   344, 332 and 73 flops against 328, 329, 328, 329 and 46 in the closed
   slice), so a load of the top's chains takes longer with the late change.
   The own scan shift simulation runs on the closed levels only.
+- The ECO hangs its new flops on existing leaves of the slice's clock tree,
+  some of them far away (up to 727 um in `eco_change.log`), so the ECO'd
+  slice's `clk` insertion delay reaches 2.038 ns at the slow corner against
+  1.515 ns in the closed slice, while the top's tree was balanced to the
+  closed slice's views. Sign-off of the reassembled top and its flat timing
+  pass with it (hold +0.037 ns and +0.014 ns).
+- The top's hand-off timing models (`tpg_top_CORNER.lib`) give
+  `min_clock_tree_path` and `max_clock_tree_path` without the slices' own
+  trees, because `write_timing_model` picks slice clock pins as the earliest
+  and latest sinks and keeps only the top's part of their latency. Their
+  setup, hold and clock-to-output arcs are not affected. *Tonale-TPG
+  integration notes* gives the latency to the registers of both levels,
+  read with `report_clock_latency -include_internal_latency`, for balancing.
 - The flow's merged mode, which leaves `scan_en` free, reads the ECO'd
   slice's scan-enable paths with the least setup slack (+0.072 ns in the
   flow's final report of R18). Sign-off times `func` and `shift`, where
