@@ -147,7 +147,8 @@ Other targets:
   `min_clock_tree_path` and `max_clock_tree_path` without the slices' own
   trees, because `write_timing_model` picks slice clock pins as the earliest
   and latest sinks and keeps only the top's part of their latency. Their
-  setup, hold and clock-to-output arcs are not affected. *Tonale-TPG
+  setup, hold and clock-to-output arcs were not checked against flat
+  timing. *Tonale-TPG
   integration notes* gives the latency to the registers of both levels,
   read with `report_clock_latency -include_internal_latency`, for balancing.
 - The flow's merged mode, which leaves `scan_en` free, reads the ECO'd
