@@ -165,6 +165,21 @@ The release runs' last lines::
    SIGNOFF PASS tpg_top: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS tpg_top_eco: 32 passed; not applicable: rebuilt, faults
 
+``make signoff`` again
+----------------------
+
+``make signoff THREADS=8`` was then run once more in the release checkout,
+brought to commit db2802c, whose later commits change only the sign-off
+orchestration, the scan-order fault copy and documents. Every build stage
+was up to date, and the sign-off runs compared their figures with R18's
+record. It ended in 78 minutes::
+
+   signoff: tpg_slice: SIGNOFF PASS tpg_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: tpg_top: SIGNOFF PASS tpg_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: tpg_slice_eco: SIGNOFF PASS tpg_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: tpg_top_eco: SIGNOFF PASS tpg_top_eco: 32 passed; not applicable: rebuilt, faults
+   signoff: PASS, four configurations, the own checks, their faulty copies and flat timing of the reassembled top
+
 Hand-off
 --------
 

@@ -40,7 +40,11 @@ hand on the same build with the commands that `make signoff
 SIGNOFF_FLAGS=--record` and `make signoff-release` now run (commit 13def7d).
 The scan-order fault copy of the top stopped at a placement buffer in
 R18 and was fixed in commit 5a96a16; the own scripts' faulty copies were
-then run again on R18's databases and all were rejected.
+then run again on R18's databases and all were rejected. A second
+`make signoff THREADS=8` on R18's build at commit db2802c, with every
+stage up to date and the record checks comparing with R18's figures, ended
+with `signoff: PASS, four configurations, the own checks, their faulty
+copies and flat timing of the reassembled top`.
 
 The slice rebuilt to the same cell area, slack and sign-off figures as R13,
 R15 and R16. The top rebuilt to R17's placement, tree and global route, and
