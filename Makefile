@@ -171,7 +171,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha1
 	@$(OPENROAD) flow/route.tcl 2>&1 | $(call progress,route)
 
 # Timing ECO on the extracted routed database
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_MARGIN FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW ROUTE_VIOLATIONS_TO_ECO GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_MARGIN ECO_RULES_ROUND FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW ROUTE_VIOLATIONS_TO_ECO GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
   ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION TNS_END_PERCENT SDC_MODE MAX_ROUTING_LAYER RC_SCALE_SLOW RC_SCALE_FAST
 
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
@@ -182,6 +182,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	@echo "== $(LEVEL): eco"
 	@ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco_extract)
 	@ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,eco)
+	@if [ "$(ECO_RULES_ROUND)" = 1 ]; then \
+	  ECO_STEP=extract ECO_ROUND=rules $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,rules_extract) && \
+	  ECO_STEP=repair ECO_ROUND=rules $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,rules); \
+	fi
 
 # Fill, final database, netlist and DEF, and extracted timing
 $(BUILD_DIR)/final.sha1: $(BUILD_DIR)/eco.odb FORCE

@@ -90,6 +90,8 @@ export ECO_SETUP_MARGIN := 0.03
 export ECO_HOLD_MARGIN := 0.02
 # Slew and capacitance margin of the ECO's design repair, in percent (none when 0)
 export ECO_REPAIR_MARGIN := 0
+# Second ECO round on the first round's extraction, for slew and load limits only (1 to run it)
+export ECO_RULES_ROUND := 0
 
 # Router violations that the route and ECO stages may leave to sign-off. Each
 # setting that a level changes is set here for every level, so that a level's

@@ -71,6 +71,11 @@ export FLOW_MAX_TRANSITION := 1.0
 export REPAIR_MARGIN := 25
 export ECO_REPAIR_MARGIN := 10
 
+# Repair slew once more on the ECO's own extraction. In run R18 the ECO's
+# repair drove a 600 um net with a buf_1 that read under 0.9 ns on estimated
+# wires and 1.22 ns once routed, over the 1.0 ns limit above.
+export ECO_RULES_ROUND := 1
+
 # Estimate the slow corner's wire capacitance 20% above the layer values.
 # On R15's routed top the extracted capacitance of nets that the global
 # routes put at 0.1 to 0.2 pF was 1.24 times their estimate (median over

@@ -6,25 +6,28 @@ set start [clock seconds]
 
 # Extraction changes the database's wires, which detailed routing then
 # refuses (DRT-1010), so the wires are extracted in a session of their own
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "eco"}]
+set from [expr {$round eq "rules" ? "eco" : "route"}]
 if {$::env(ECO_STEP) eq "extract"} {
-  read_db $build/route.odb
+  read_db $build/$from.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   scale_extracted slow
-  write_spef $build/eco_slow.spef
+  write_spef $build/${round}_slow.spef
   scale_extracted fast
-  write_spef $build/eco_fast.spef
-  elapsed $start "eco extraction"
+  write_spef $build/${round}_fast.spef
+  elapsed $start "$round extraction of $from.odb"
   exit
 }
 
-open_corners route 1
+# The rules round starts from the first round's routed result, on its own extraction
+open_corners $from 1
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_$corner.spef
+  read_spef -corner $corner $build/${round}_$corner.spef
 }
-report_corners eco_before
+report_corners ${round}_before
 
 # Count what misses the stage's margins
 proc misses {} {
@@ -45,7 +48,7 @@ proc misses {} {
 
 # Find the nets of the router's violations that the route stage left
 set drc_nets {}
-if {[file exists $build/reports/route_drc.rpt]} {
+if {$round eq "eco" && [file exists $build/reports/route_drc.rpt]} {
   set handle [open $build/reports/route_drc.rpt]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*srcs:} $line]} {
@@ -63,12 +66,23 @@ if {[file exists $build/reports/route_drc.rpt]} {
 }
 puts "$level: eco [dict size $drc_nets] nets with router violations"
 
-set before [misses]
-puts "$level: eco $before corner checks or design rules inside the margins"
-if {$before == 0 && [dict size $drc_nets] == 0} {
-  save_stage eco
-  elapsed $start eco
-  exit
+# A second round repairs only the slew and load limits that the first round's
+# new nets break once routed, since the repair sized them on estimated wires
+if {$round eq "rules"} {
+  set before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "$level: rules $before slew or load limits broken after the eco's routing"
+  if {$before == 0} {
+    elapsed $start rules
+    exit
+  }
+} else {
+  set before [misses]
+  puts "$level: eco $before corner checks or design rules inside the margins"
+  if {$before == 0 && [dict size $drc_nets] == 0} {
+    save_stage eco
+    elapsed $start eco
+    exit
+  }
 }
 
 # Remember every cell's master and place
@@ -90,9 +104,11 @@ if {$::env(ECO_REPAIR_MARGIN) > 0} {
 } else {
   repair_design
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$round eq "eco"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 
 # Legalize only the new and the resized cells
 set changed {}
@@ -137,12 +153,12 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "$level: eco changed [llength $changed] cells and reroutes [dict size $nets] nets"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+puts "$level: $round changed [llength $changed] cells and reroutes [dict size $nets] nets"
+global_route -end_incremental -congestion_report_file $build/reports/${round}_congestion.rpt
 
 # Route the changed nets in detail, then repair antennas as the route stage does
-set step [clock seconds]
-set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
+set route_start [clock seconds]
+set route_args [list -output_drc $build/reports/${round}_drc.rpt -output_maze $build/logs/${round}_maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 # Fenced only for the detailed router: in the global router the fences took
 # capacity from the edge's gcells, and closed nets there were rerouted
@@ -150,12 +166,12 @@ fence_routes
 detailed_route {*}$route_args
 set rounds 0
 while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
-  puts "$level: $antennas antenna nets after the eco's routing, repair round [incr rounds]"
+  puts "$level: $antennas antenna nets after the $round routing, repair round [incr rounds]"
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
   global_connect
   detailed_route {*}$route_args
 }
-elapsed $step "eco detailed route"
+elapsed $route_start "$round detailed route"
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
@@ -164,14 +180,14 @@ set drc [drt::detailed_route_num_drvs]
 # sign-off can run on it; sign-off's routing and DRC checks then list them
 set to_keep $::env(ROUTE_VIOLATIONS_TO_ECO)
 if {$drc > $to_keep} {
-  write_db $build/eco_failed.odb
-  error "eco: $drc router violations left, see $build/reports/eco_drc.rpt"
+  write_db $build/${round}_failed.odb
+  error "eco: $drc router violations left, see $build/reports/${round}_drc.rpt"
 } elseif {$drc > 0} {
-  puts "$level: WARNING eco left $drc router violations, see $build/reports/eco_drc.rpt"
+  puts "$level: WARNING $round left $drc router violations, see $build/reports/${round}_drc.rpt"
 }
 
 # The finish stage extracts and times the result
 unfence_routes
-report_stage eco
+report_stage $round
 save_stage eco
-elapsed $start eco
+elapsed $start $round
