@@ -87,3 +87,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after global placement"
+
+# Late change on the patched bench: parity failures injected, counted and zeroed
+[[goal]]
+figure = "bench_parity_failing_reads"
+min = 1
+
+[[goal]]
+figure = "parity_reads_not_zeroed"
+value = "bench_parity_failing_reads - bench_parity_zeroed_returns"
+min = 0
+max = 0
+
+[[goal]]
+figure = "bench_parity_counts_checked"
+min = 1
+
+[[goal]]
+figure = "bench_void_checks"
+min = 1
