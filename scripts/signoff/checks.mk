@@ -27,7 +27,7 @@ define expect_failure
 	echo "$(1): the faulty copy is rejected as expected"
 endef
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing check-flat-timing-fault check-flat-timing-eco \
+.PHONY: check-scan check-scan-fault check-scan-eco check-scan-eco-fault check-reset-x check-reset-x-fault check-flat-timing check-flat-timing-fault check-flat-timing-eco \
   check-tm2 check-tm2-fault check-channels check-channels-fault check-outline check-outline-fault \
   own-checks own-checks-fault
 
@@ -39,6 +39,18 @@ check-scan:
 check-scan-fault:
 	@echo "== $(LEVEL): scan shift simulation on a broken chain"
 	$(call expect_failure,scan_shift,$(check_env) SCAN_FAULT=1 scripts/signoff/scan_shift.sh,build/checks/scan_$(LEVEL)_fault.log,^scan_shift: FAIL chain 1$(comma),1)
+
+# Scan shift through the ECO'd slice and the top reassembled with it
+scan_eco_env = CHECK_STAGE=final CHECK_SLICE_STAGE=final SCAN_LEVEL_DIR=build/eco/$(LEVEL) SCAN_SLICE_DIR=build/eco/tpg_slice \
+  SCAN_WORK_DIR=build/checks/scan_eco_$(LEVEL) SCAN_ECO_LOG=build/eco/tpg_slice/logs/eco_change.log
+
+check-scan-eco:
+	@echo "== $(LEVEL): scan shift simulation with the ECO'd slice"
+	@$(scan_eco_env) scripts/signoff/scan_shift.sh
+
+check-scan-eco-fault:
+	@echo "== $(LEVEL): scan shift simulation on a broken chain with the ECO'd slice"
+	$(call expect_failure,scan_shift,$(scan_eco_env) SCAN_FAULT=1 scripts/signoff/scan_shift.sh,build/checks/scan_eco_$(LEVEL)_fault.log,^scan_shift: FAIL chain 1$(comma),1)
 
 # Resets from an unknown state, on the RTL and on the top's netlists
 check-reset-x:

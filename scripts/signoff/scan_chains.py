@@ -16,6 +16,8 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_dllrq_1$"), "D", "Q", False),
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SLICE = "tpg_slice"
+ECO_LENGTH = re.compile(r"scan chain (\d+): (\d+) flops before, (\d+) after")
 
 
 def fail(message):
@@ -112,12 +114,43 @@ def trace(module, chain, lengths):
     fail(f"{module.name} chain {chain}: loops")
 
 
+def compare_eco(lengths, log):
+    """Compare the slice's traced chains with the lengths that the ECO logged"""
+    try:
+        with open(log) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {log}: {error}")
+    logged = {}
+    for match in ECO_LENGTH.finditer(text):
+        chain, after = int(match[1]), int(match[3])
+        if logged.get(chain, after) != after:
+            fail(f"{log} gives chain {chain} as {logged[chain]} and {after} flops")
+        logged[chain] = after
+    if sorted(logged) != list(range(CHAINS)):
+        fail(f"{log} gives lengths for chains {sorted(logged)}, not for 0 to {CHAINS - 1}")
+    if SLICE not in lengths:
+        fail(f"no {SLICE} in the netlist to compare with {log}")
+    mismatches = 0
+    for chain in range(CHAINS):
+        traced = lengths[SLICE][chain]
+        if traced == logged[chain]:
+            print(f"scan_chains: {SLICE} chain {chain}: {traced} flops, as in the ECO log")
+        else:
+            mismatches += 1
+            print(f"scan_chains: FAIL {SLICE} chain {chain}: {traced} flops, the ECO log gives {logged[chain]}")
+    if mismatches:
+        fail(f"{mismatches} of {CHAINS} {SLICE} chains differ from {log}")
+    print(f"scan_chains: {SLICE} chains agree with {log}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("json")
     parser.add_argument("top")
     parser.add_argument("output")
     parser.add_argument("members")
+    parser.add_argument("--eco-log")
     args = parser.parse_args()
 
     # Read the netlist
@@ -142,6 +175,8 @@ def main():
             flops, own, latches, inverted, blocks = trace(module, chain, lengths)
             if inverted:
                 fail(f"{name} chain {chain} inverts, which the testbench does not expect")
+            if flops == 0:
+                fail(f"{name} chain {chain} holds no flops")
             lengths[name][chain] = flops
             members[name, chain] = own
             inside = f", then {' '.join(blocks)}" if blocks else ""
@@ -149,6 +184,8 @@ def main():
                   f"lockup latches {latches}")
     if args.top not in lengths:
         fail(f"{args.top} has no scan_in port")
+    if args.eco_log:
+        compare_eco(lengths, args.eco_log)
 
     # Write the lengths for the testbench and the top's own flops in order
     with open(args.output, "w") as handle:

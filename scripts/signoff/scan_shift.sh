@@ -2,25 +2,47 @@
 # Scan shift simulation
 
 set -euo pipefail
-trap 'echo "scan_shift: FAIL \"$BASH_COMMAND\" stopped with status $?"' ERR
 
 level=$LEVEL
 stage=$CHECK_STAGE
 slice_stage=$CHECK_SLICE_STAGE
+level_dir=${SCAN_LEVEL_DIR:-build/$level}
+slice_dir=${SCAN_SLICE_DIR:-build/tpg_slice}
+work=${SCAN_WORK_DIR:-build/checks/scan_$level}
+eco_log=${SCAN_ECO_LOG:-}
 fault=${SCAN_FAULT:-0}
-work=build/checks/scan_$level
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
-echo "scan_shift: $level from $stage.odb"
+log=$work/scan_shift.log
+: > "$log"
+
+# Print a line and keep it in the run's log
+say() {
+  echo "scan_shift: $*" | tee -a "$log"
+}
+trap 'say "FAIL \"$BASH_COMMAND\" stopped with status $?"' ERR
+
+# Refuse missing databases
+databases=("$level_dir/$stage.odb")
+if [ "$level" = tpg_top ]; then
+  databases+=("$slice_dir/$slice_stage.odb")
+fi
+for database in "${databases[@]}"; do
+  if [ ! -f "$database" ]; then
+    say "FAIL no $database"
+    exit 1
+  fi
+done
 
 # Write the netlists of the level and, at the top, of the slice
+say "$level from $level_dir/$stage.odb"
 netlists=("$work/$level.v")
-CHECK_ODB=build/$level/$stage.odb CHECK_NETLIST=$work/$level.v \
+CHECK_ODB=$level_dir/$stage.odb CHECK_NETLIST=$work/$level.v \
   openroad -no_init -no_splash -threads "$THREADS" -exit scripts/signoff/netlist.tcl > "$work/netlist.log" 2>&1
 if [ "$level" = tpg_top ]; then
-  echo "scan_shift: tpg_slice from $slice_stage.odb"
-  CHECK_ODB=build/tpg_slice/$slice_stage.odb CHECK_NETLIST=$work/tpg_slice.v \
+  say "tpg_slice from $slice_dir/$slice_stage.odb"
+  CHECK_ODB=$slice_dir/$slice_stage.odb CHECK_NETLIST=$work/tpg_slice.v \
     openroad -no_init -no_splash -threads "$THREADS" -exit scripts/signoff/netlist.tcl >> "$work/netlist.log" 2>&1
   netlists+=("$work/tpg_slice.v")
 fi
@@ -32,11 +54,16 @@ TMPDIR=/tmp yosys -q -l "$work/yosys.log" -p "
   read_verilog ${netlists[*]}
   hierarchy -check -top $level
   write_json $work/netlist.json"
-python3 scripts/signoff/scan_chains.py "$work/netlist.json" "$level" "$work/lengths.txt" "$work/members.txt"
+trace=(python3 scripts/signoff/scan_chains.py "$work/netlist.json" "$level" "$work/lengths.txt" "$work/members.txt")
+if [ -n "$eco_log" ]; then
+  trace+=(--eco-log "$eco_log")
+fi
+"${trace[@]}" 2>&1 | tee -a "$log" || { say "FAIL chain trace of $level"; exit 1; }
 
 # Break one link of chain 1 in a copy
 if [ "$fault" = 1 ]; then
-  python3 scripts/signoff/scan_fault.py "$work/$level.v" "$work/members.txt" 1 "$work/${level}_fault.v"
+  python3 scripts/signoff/scan_fault.py "$work/$level.v" "$work/members.txt" 1 "$work/${level}_fault.v" 2>&1 | tee -a "$log" \
+    || { say "FAIL no faulty copy of $level"; exit 1; }
   netlists[0]=$work/${level}_fault.v
 fi
 
@@ -46,10 +73,10 @@ sed -E 's/^(\s*)(buf|not) \((Q|Q_N), int_fwire_IQ\);/\1\2 #(0.1) (\3, int_fwire_
   "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_delayed.v"
 delayed=$(grep -c '#(0.1)' "$work/sg13g2_stdcell_delayed.v" || true)
 if [ "$delayed" -lt 10 ]; then
-  echo "scan_shift: FAIL only $delayed flop and latch outputs delayed in the cell models"
+  say "FAIL only $delayed flop and latch outputs delayed in the cell models"
   exit 1
 fi
-echo "scan_shift: $delayed flop and latch outputs delayed by 0.1 ns"
+say "$delayed flop and latch outputs delayed by 0.1 ns"
 
 # Compile, leaving out the kit's timing checks, which Icarus does not take
 define=""
@@ -60,19 +87,26 @@ iverilog -g2005 -gno-specify -DFUNCTIONAL $define -s scan_shift_tb -o "$work/sim
   scripts/signoff/scan_shift_tb.v "${netlists[@]}" "$work/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" \
   "$srams/${SRAM_NAME}.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/compile.log" 2>&1 || {
   grep -v 'sorry: ifnone' "$work/compile.log" | tail -n 20
-  echo "scan_shift: FAIL compile, see $work/compile.log"
+  say "FAIL compile, see $work/compile.log"
   exit 1
 }
 
 # Shift
-echo "scan_shift: simulating, $(tr '\n' ' ' < "$work/lengths.txt")"
+lengths=$(sed 's/^+length[0-9]*=//' "$work/lengths.txt" | tr '\n' ' ')
+say "simulating chains of ${lengths% } flops"
+: > "$work/sim.log"
 status=0
-timeout "${SCAN_TIMEOUT:-900}" vvp -n "$work/sim.vvp" $(cat "$work/lengths.txt") | tee "$work/sim.log" || status=$?
+timeout "${SCAN_TIMEOUT:-900}" vvp -n "$work/sim.vvp" $(cat "$work/lengths.txt") | tee -a "$log" "$work/sim.log" || status=$?
 if [ "$status" -ne 0 ]; then
-  echo "scan_shift: FAIL simulation stopped with status $status"
+  say "FAIL simulation stopped with status $status after $SECONDS s"
   exit 1
 fi
 if ! grep -q '^scan_shift: PASS' "$work/sim.log"; then
-  grep -q '^scan_shift: FAIL' "$work/sim.log" || echo "scan_shift: FAIL the simulation ended without a verdict"
+  grep -q '^scan_shift: FAIL' "$work/sim.log" || say "FAIL the simulation ended without a verdict"
+  say "FAIL $level after $SECONDS s"
   exit 1
 fi
+
+# Close with the figures of the run
+cycles=$(sed -n 's/^scan_shift: \([0-9]*\) shift cycles at .*/\1/p' "$work/sim.log")
+say "PASS $level from $level_dir, chains of ${lengths% } flops, $cycles shift cycles, $SECONDS s"

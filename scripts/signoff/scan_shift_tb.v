@@ -122,6 +122,9 @@ module scan_shift_tb;
       unknown[chain] = 0;
       first_error[chain] = -1;
     end
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      $display("scan_shift: chain %0d, %0d flops, compared over %0d shift cycles",
+               chain, length[chain], 2 * length[chain] + EXTRA);
     $display("scan_shift: %0d shift cycles at %.0f ns", cycles, PERIOD);
 
     // Clear every flop through the reset ports, which test_mode routes straight
@@ -160,8 +163,8 @@ module scan_shift_tb;
     failed = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (errors[chain] == 0) begin
-        $display("scan_shift: pass chain %0d, %0d flops, walking one after %0d cycles",
-                 chain, length[chain], first_one[chain]);
+        $display("scan_shift: pass chain %0d, %0d flops, %0d shift cycles, walking one after %0d cycles",
+                 chain, length[chain], 2 * length[chain] + EXTRA, first_one[chain]);
       end else begin
         failed = failed + 1;
         $display("scan_shift: FAIL chain %0d, %0d flops: %0d wrong bits (%0d unknown) from cycle %0d",
