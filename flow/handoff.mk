@@ -96,8 +96,7 @@ handoff_mode_made = $(call handoff_slice_libs,$(1)) $(call handoff_spefs,$(1))
 handoff_mode_inputs = $(HANDOFF_SDC_$(1)) /opt/signoff/sdc.tcl $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
 
 # Sources of the written views, for the manifest
-handoff_model_from = $(HANDOFF_SOURCE_$(1))/final.odb with $(if $(filter typ,$(2)),nominal RC,$(1)_$(2).spef)$(if \
-  $(filter tpg_top,$(1)), and tpg_slice_$(2).lib)
+handoff_model_from = $(HANDOFF_SOURCE_$(1))/final.odb with $(if $(filter typ,$(2)),nominal RC,$(1)_$(2).spef)
 handoff_spef_from = $(HANDOFF_SOURCE_$(1))/final.odb, extracted and scaled by $(RC_SCALE_$(call handoff_upper,$(2)))
 handoff_mode_from = $(HANDOFF_SDC_$(1)) in mode $(2), timed on $(HANDOFF_SOURCE_$(1))/final.odb
 
@@ -110,7 +109,7 @@ HANDOFF_FROM_$(1)_slow.spef = $(call handoff_spef_from,$(1),slow)
 HANDOFF_FROM_$(1)_fast.spef = $(call handoff_spef_from,$(1),fast)
 $(call handoff_session,$(1),$(call handoff_spef_typ,$(1)) $(call handoff_spef_slow,$(1)) $(call handoff_spef_fast,$(1)),extract,RC_SCALE_SLOW=$(RC_SCALE_SLOW) RC_SCALE_FAST=$(RC_SCALE_FAST),,$(RCX_RULES) $(LIB_TYP))
 
-$(foreach corner,$(HANDOFF_CORNERS),
+$(foreach corner,$(if $(filter tpg_top,$(1)),,$(HANDOFF_CORNERS)),
 HANDOFF_FROM_$(1)_$(corner).lib = $(call handoff_model_from,$(1),$(corner))
 $(call handoff_session,$(1),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,lib,CORNER=$(corner) SDC_MODE=$(HANDOFF_MODEL_MODE),$(call handoff_model_made,$(1),$(corner)),$(call handoff_model_inputs,$(1),$(corner))))
 
@@ -123,6 +122,34 @@ $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,$(level),.gds,final.gds))\
   $(eval $(call handoff_copy,$(level),.v,final.v))\
   $(eval $(call handoff_level,$(level))))
+
+# Timing models of the top, timed flat with its slices on the hand-off's own
+# netlists and parasitics: corner
+# The slices' models leave their clock trees out of the top's clock-tree
+# paths, so the top's model is written from the flat netlist instead.
+HANDOFF_STA := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+handoff_flat_made = $(HANDOFF_DIR)/tpg_top/tpg_top.v $(HANDOFF_DIR)/tpg_slice/tpg_slice.v \
+  $(call handoff_spef_$(1),tpg_top) $(call handoff_spef_$(1),tpg_slice)
+handoff_flat_inputs = flow/handoff_top.tcl flow/flat_top.tcl $(HANDOFF_SDC_tpg_top) /opt/signoff/sdc.tcl \
+  $(LIB_$(call handoff_upper,$(1)))
+handoff_flat_env = CORNER=$(1) SDC=$(HANDOFF_SDC_tpg_top) SDC_MODE=$(HANDOFF_MODEL_MODE) \
+  FLAT_TOP_NETLIST=$(HANDOFF_DIR)/tpg_top/tpg_top.v FLAT_SLICE_NETLIST=$(HANDOFF_DIR)/tpg_slice/tpg_slice.v \
+  FLAT_TOP_SPEF=$(call handoff_spef_$(1),tpg_top) FLAT_SLICE_SPEF=$(call handoff_spef_$(1),tpg_slice)
+
+define handoff_flat_model
+HANDOFF_FROM_tpg_top_$(1).lib = tpg_top.v and tpg_slice.v timed flat with $(if $(filter typ,$(1)),work/)tpg_top_$(1).spef and $(if $(filter typ,$(1)),work/)tpg_slice_$(1).spef
+
+$(HANDOFF_STAMPS)/tpg_top_$(1).lib.sha1: $(call handoff_flat_made,$(1)) FORCE | $(HANDOFF_STAMPS)
+	@echo "$(call handoff_flat_env,$(1))" | flow/stamp.sh $$@ $(call handoff_flat_made,$(1)) $(call handoff_flat_inputs,$(1))
+
+$(HANDOFF_DIR)/tpg_top/tpg_top_$(1).lib: $(HANDOFF_STAMPS)/tpg_top_$(1).lib.sha1 | $(HANDOFF_DIR)/tpg_top $(HANDOFF_LOGS)
+	@echo "== handoff: tpg_top_$(1).lib, flat from tpg_top.v and tpg_slice.v"
+	@rm -f $(HANDOFF_DIR)/MANIFEST.txt
+	@$(call handoff_flat_env,$(1)) HANDOFF_OUTPUT=$$@ \
+	  $(HANDOFF_STA) flow/handoff_top.tcl 2>&1 | $(call handoff_progress,tpg_top_$(1).lib)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat_model,$(corner))))
 
 # List every view with its size, sha1 and source, and fail on one that is missing or empty
 handoff_entry = test -s $(1) || { echo "handoff: FAIL $(1) is missing or empty" >&2; \
@@ -142,3 +169,23 @@ handoff: $(HANDOFF_VIEWS)
 	  mv $(HANDOFF_DIR)/MANIFEST.txt.tmp $(HANDOFF_DIR)/MANIFEST.txt; \
 	fi
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views, $$(du -ch $(HANDOFF_VIEWS) | tail -1 | cut -f1), listed in $(HANDOFF_DIR)/MANIFEST.txt"
+
+# Top models against flat timing of the same netlists and parasitics
+MODEL_CHECK_THREADS ?= 4
+MODEL_CHECK_FAULT_DIR := build/checks/models_fault
+model_check_env = MODEL_CHECK_HANDOFF=$(HANDOFF_DIR) MODEL_CHECK_THREADS=$(MODEL_CHECK_THREADS)
+
+.PHONY: check-models check-models-fault
+
+check-models:
+	@echo "== tpg_top: hand-off timing models against flat timing"
+	@mkdir -p build/checks
+	@$(model_check_env) scripts/signoff/model_check.sh 2>&1 | tee build/checks/models.log
+
+# Move the typical model's latest clk tree path by 0.2 ns in a copy
+check-models-fault:
+	@echo "== tpg_top: hand-off typical model with the clk tree path 0.2 ns late"
+	@mkdir -p $(MODEL_CHECK_FAULT_DIR)
+	@python3 scripts/signoff/model_fault.py $(HANDOFF_DIR)/tpg_top/tpg_top_typ.lib $(MODEL_CHECK_FAULT_DIR)/tpg_top_typ.lib
+	$(call expect_failure,model_check,$(model_check_env) MODEL_CHECK_MODELS=$(MODEL_CHECK_FAULT_DIR) MODEL_CHECK_CORNERS=typ \
+	  MODEL_CHECK_WORK=$(MODEL_CHECK_FAULT_DIR) scripts/signoff/model_check.sh,build/checks/models_fault.log,^model_check: FAIL typ max_tree clk rise model .* diff \+0\.2,1)
