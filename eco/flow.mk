@@ -16,7 +16,10 @@ define eco_progress
 tee $(1)/logs/$(2).log | { grep --line-buffered -E '^(tpg_slice|tpg_top|synth|stamp|eco_change|eco_proof|Error|ERROR|\[ERROR)' || true; }
 endef
 
-ECO_SLICE := LEVEL=tpg_slice BUILD_DIR=$(ECO_SLICE_DIR) ROUTE_INSIDE_LEF=$(ECO_SLICE_ABSTRACT)
+# The closed slice's timing models, whose clock-tree figures bound the new registers' latency
+ECO_CLOSED_VIEWS ?= $(patsubst %/,%,$(dir $(ECO_SLICE_ABSTRACT)))
+ECO_CLOSED_MODELS := $(foreach corner,slow typ fast,$(ECO_CLOSED_VIEWS)/tpg_slice_$(corner).lib)
+ECO_SLICE := LEVEL=tpg_slice BUILD_DIR=$(ECO_SLICE_DIR) ROUTE_INSIDE_LEF=$(ECO_SLICE_ABSTRACT) ECO_CLOSED_VIEWS=$(ECO_CLOSED_VIEWS)
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE_DIR)/views/,tpg_slice.lef tpg_slice_slow.lib tpg_slice_typ.lib tpg_slice_fast.lib)
 ECO_LIBERTY := $(foreach lib,$(LIB_SLOW),read_liberty -lib $(lib);)
 
@@ -27,7 +30,7 @@ eco-slice:
 	@$(MAKE) --no-print-directory LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc eco-slice-stages
 
 eco-slice-stages: $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE_DIR)/reports/eco_figures.txt \
-  $(ECO_SLICE_DIR)/reports/eco_proof.txt
+  $(ECO_SLICE_DIR)/reports/eco_proof.txt $(ECO_SLICE_DIR)/reports/eco_clock.txt
 	@test "$(LEVEL)" = tpg_slice || { echo "eco-slice: run with LEVEL=tpg_slice" >&2; exit 1; }
 
 $(ECO_SLICE_DIR)/reports $(ECO_SLICE_DIR)/logs $(ECO_SLICE_DIR)/views $(ECO_TOP_DIR)/logs:
@@ -46,14 +49,14 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth.sha1
 	  $(call eco_progress,$(ECO_SLICE_DIR),synth)
 
 # Cone copy, placement, clock and scan hook-up and routing on a copy of the closed database
-ECO_CHANGE_SETTINGS := SCAN_FLOP_CELL FLOP_CELL TIE_HI TIE_LO DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+ECO_CHANGE_SETTINGS := SCAN_FLOP_CELL FLOP_CELL TIE_HI TIE_LO DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
   CTS_BUFFERS CHANNEL_BUFFER ECO_SETUP_MARGIN TNS_END_PERCENT GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
   ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION MAX_ROUTING_LAYER SDC_MODE FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW \
   RC_SCALE_SLOW RC_SCALE_FAST
 
 $(ECO_SLICE_DIR)/route.sha1: $(ECO_SLICE_DIR)/synth.v FORCE
 	@echo "$(call settings,$(ECO_CHANGE_SETTINGS))" | flow/stamp.sh $@ $(ECO_SLICE_START) $(ECO_SLICE_ABSTRACT) $(ECO_SLICE_DIR)/synth.v \
-	  $(ECO_REGISTERS) flow/eco_change.tcl flow/eco_change.py $(BACKEND_INPUTS)
+	  $(ECO_REGISTERS) flow/eco_change.tcl flow/eco_change.py flow/clock_latency.tcl $(ECO_CLOSED_MODELS) $(BACKEND_INPUTS)
 
 $(ECO_SLICE_DIR)/route.odb: $(ECO_SLICE_DIR)/route.sha1
 	@echo "== tpg_slice: cone copy on $(ECO_SLICE_START)"
@@ -98,6 +101,14 @@ $(ECO_SLICE_DIR)/views/tpg_slice.lef: $(ECO_SLICE_DIR)/views/views.sha1
 $(ECO_SLICE_DIR)/views/tpg_slice_%.lib: $(ECO_SLICE_DIR)/views/views.sha1
 	@echo "== tpg_slice: timing model of the changed slice, $* corner"
 	@CORNER=$* STAGE=final $(ECO_SLICE) $(OPENROAD) flow/views.tcl 2>&1 | $(call eco_progress,$(ECO_SLICE_DIR),views_$*)
+
+# Clock latency of the new registers and insertion delays, one session a corner
+$(ECO_SLICE_DIR)/reports/eco_clock.txt: $(ECO_SLICE_VIEWS) flow/eco_clock.tcl flow/clock_latency.tcl
+	@for corner in slow typ fast; do \
+	  echo "== tpg_slice: clock latency of the new registers, $$corner corner"; \
+	  CORNER=$$corner $(ECO_SLICE) $(OPENROAD) flow/eco_clock.tcl 2>&1 | $(call eco_progress,$(ECO_SLICE_DIR),eco_clock_$$corner) || exit 1; \
+	done
+	@cat $(foreach corner,slow typ fast,$(ECO_SLICE_DIR)/reports/eco_clock_$(corner).txt) > $@.tmp && mv $@.tmp $@
 
 # Figures of the change, with the frozen pins and outline
 $(ECO_SLICE_DIR)/reports/eco_figures.txt: $(ECO_SLICE_DIR)/final.odb flow/eco_change_figures.py

@@ -430,6 +430,7 @@ class Change:
         self.tie_lo, self.tie_lo_pin = settings["TIE_LO"].split()
         self.limit = int(settings["CTS_CLUSTER_SIZE"])
         self.reach = float(settings["CTS_CLUSTER_DIAMETER"]) * db.dbu
+        self.spacing = float(settings["CTS_BUF_DISTANCE"]) * db.dbu
         self.scan_flop = settings["SCAN_FLOP_CELL"]
         self.flop = settings["FLOP_CELL"]
         self.mapped = {}
@@ -440,6 +441,7 @@ class Change:
         self.branches = 0
         self.current = None
         self.cone_sizes = defaultdict(int)
+        self.clocked = []
 
     def source(self, net):
         return self.db.source(net, self.tie_hi)
@@ -1002,8 +1004,6 @@ class Change:
         db = self.db
         depth = self.tree(root)
         leaves = [net for net in depth if any(db.kind(i) == "flop" for i, _ in db.loads(net))]
-        if not leaves:
-            leaves = [root]
         point = db.center(inst)
 
         def distance(net):
@@ -1012,36 +1012,111 @@ class Change:
                 points = db.net_points(net)
             return min(abs(p[0] - point[0]) + abs(p[1] - point[1]) for p in points)
 
+        # Join the nearest leaf with room within the trunk's buffer distance
         open_leaves = sorted((distance(net), net) for net in leaves if db.fanout(net) < self.limit)
-        if open_leaves and open_leaves[0][0] <= self.reach:
+        if open_leaves and open_leaves[0][0] <= self.spacing:
             db.connect(inst, pin, open_leaves[0][1])
-            return False
+            self.clocked.append((inst, open_leaves[0][1], open_leaves[0][0], 0))
+            return 0
 
-        # Add a leaf buffer beside the register at the depth of the nearest leaf, fed from the
-        # nearest tree net with room one level up, or through more buffers from higher up
-        nearest = min(leaves, key=distance)
-        driver = db.driver(nearest)
-        master = db.insts[driver[0]]["master"] if driver and driver[0] != "port" else self.settings["CTS_BUFFERS"].split()[-1]
-        level = depth[nearest]
-        parents = [net for net in depth if depth[net] < level and db.fanout(net) < self.limit]
-        if not parents:
-            fail(f"no net of the clock tree of {plain(root)} has room for a leaf buffer near {plain(inst)}")
+        # Clone the nearest leaf's buffer on its own input net beside the register. Where that
+        # net is full or far, its parents are cloned too, spread from the first input net with
+        # room to the register, so that the register keeps the leaf's depth and wire lengths.
+        for spaced in (True, False):
+            for gap, leaf in sorted((distance(net), net) for net in leaves):
+                clone = self.clone_branch(leaf, point, spaced)
+                if clone is not None:
+                    net, added = clone
+                    db.connect(inst, pin, net)
+                    self.clocked.append((inst, net, gap, added))
+                    report(f"{added} tree buffers cloned from {plain(db.driver(leaf)[0])} for {plain(inst)}, "
+                           f"its leaf {gap / db.dbu:.0f} um away")
+                    return added
+        # Join the nearest leaf with room where no branch has room for a copy
+        if open_leaves:
+            db.connect(inst, pin, open_leaves[0][1])
+            self.clocked.append((inst, open_leaves[0][1], open_leaves[0][0], 0))
+            report(f"no branch of {plain(root)} has room for a copy beside {plain(inst)}, "
+                   f"which joins a leaf {open_leaves[0][0] / db.dbu:.0f} um away")
+            return 0
+        fail(f"no leaf of the clock tree of {plain(root)} can be cloned beside {plain(inst)}")
 
-        def far(net):
-            return min(abs(p[0] - point[0]) + abs(p[1] - point[1]) for p in db.net_points(net))
-        parent = min(parents, key=lambda net: (level - 1 - depth[net], far(net)))
-        current = parent
-        for _ in range(level - depth[parent]):
-            buffer = db.add_inst(self.new_name("eco_clkbuf"), master, point[0], point[1])
-            net = db.add_net(self.new_name("eco_clknet"), "CLOCK")
-            db.connect(buffer, "A", current)
-            db.connect(buffer, "X", net)
-            current = net
-        db.connect(inst, pin, current)
-        room = f"{open_leaves[0][0] / db.dbu:.0f} um away" if open_leaves else "none"
-        report(f"{level - depth[parent]} leaf buffers from {plain(parent)} for {plain(inst)}, "
-               f"nearest leaf with room {room}")
-        return level - depth[parent]
+    def clone_branch(self, leaf, point, spaced):
+        """Copies of the buffers above a leaf net, from the lowest input net with room"""
+        db = self.db
+
+        def tree_buffer(driver):
+            return driver is not None and driver[0] != "port" and db.insts[driver[0]]["master"].startswith("sg13g2_buf_")
+
+        # Climb to an input net with room, driven by a tree buffer or a port. A clock gate's
+        # own net is never taken: its weak output slowed a whole gated tree by 0.44 ns.
+        chain = []
+        net = leaf
+        best = None
+        while True:
+            driver = db.driver(net)
+            if not tree_buffer(driver):
+                break
+            source = db.insts[driver[0]]["pins"]["A"]
+            upper = db.driver(source)
+            if upper is None or not (upper[0] == "port" or tree_buffer(upper)):
+                break
+            chain.append(driver[0])
+            attach = min(db.net_points(source), key=lambda p: abs(p[0] - point[0]) + abs(p[1] - point[1]))
+            span = abs(attach[0] - point[0]) + abs(attach[1] - point[1])
+            if db.fanout(source) < self.limit:
+                best = (len(chain), source, attach, span)
+                if not spaced or span <= self.spacing * len(chain):
+                    break
+            net = source
+        if best is None:
+            return None
+        levels, source, attach, span = best
+        chain = chain[:levels]
+
+        # Place the first copy beside the input net and the leaf's copy beside the register,
+        # the others evenly between. A single copy that lies far from the register sits at the
+        # input net, as the tree's strongest buffer, and drives the wire itself. A copy above
+        # the leaf drives one buffer where its original drives up to eight, so it is sized by
+        # the wire to the next copy, to keep about the original's delay: the weakest tree
+        # buffer within the trunk's buffer distance, the middle one within four times that,
+        # and the strongest beyond. (A 560 um wire on the middle one put the ring's new
+        # registers 0.06 ns after the latest closed one at the slow corner.)
+        far = span > self.reach * levels
+        sizes = self.settings["CTS_BUFFERS"].split()
+        for level, buffer in enumerate(reversed(chain), start=1):
+            share = (level - 1) / (levels - 1) if levels > 1 else (0.0 if far else 1.0)
+            x = attach[0] + round((point[0] - attach[0]) * share)
+            y = attach[1] + round((point[1] - attach[1]) * share)
+            if level < levels:
+                segment = span / (levels - 1)
+                master = sizes[0] if segment <= self.spacing else sizes[1] if segment <= 4 * self.spacing else sizes[-1]
+            elif levels == 1 and far:
+                master = sizes[-1]
+            else:
+                master = db.insts[buffer]["master"]
+            clone = db.add_inst(self.new_name("eco_clkbuf"), master, x, y)
+            output = db.add_net(self.new_name("eco_clknet"), "CLOCK")
+            db.connect(clone, "A", source)
+            db.connect(clone, "X", output)
+            source = output
+        return source, levels
+
+    def report_clocks(self):
+        """Leaf buffer and distance of every register that the change clocked"""
+        db = self.db
+        farthest = 0
+        for inst, net, gap, added in self.clocked:
+            leaf = db.driver(net)[0]
+            a, b = db.center(inst), db.center(leaf)
+            span = abs(a[0] - b[0]) + abs(a[1] - b[1])
+            farthest = max(farthest, span)
+            how = f"cloned with {added} buffers from a leaf" if added else "joins the leaf"
+            report(f"clock: {plain(inst)} leaf {plain(leaf)} {span / db.dbu:.0f} um away, "
+                   f"{how} whose nearest flop is {gap / db.dbu:.0f} um away")
+        if self.clocked:
+            report(f"clock: {len(self.clocked)} registers clocked, at most {farthest / db.dbu:.0f} um from their leaf "
+                   f"before legalization")
 
     def clock_port(self, net):
         db = self.db
@@ -1092,28 +1167,53 @@ class Change:
 
     def stitch(self, units, chains):
         db = self.db
-        lengths = []
-        for unit in units:
-            domain = self.clock_port(db.insts[unit[0]]["pins"]["CLK"])
+        domain_of = [self.clock_port(db.insts[members[0]]["pins"]["CLK"]) for members in chains]
+        unit_domain = [self.clock_port(db.insts[unit[0]]["pins"]["CLK"]) for unit in units]
+
+        # Share each clock's new flops so that its chains end within one flop of each other
+        room = {}
+        for domain in set(domain_of):
+            indices = sorted((i for i, d in enumerate(domain_of) if d == domain), key=lambda i: -len(chains[i]))
+            added = sum(len(unit) for unit, d in zip(units, unit_domain) if d == domain)
+            total = sum(len(chains[i]) - 1 for i in indices) + added
+            for rank, index in enumerate(indices):
+                target = total // len(indices) + (1 if rank < total % len(indices) else 0)
+                room[index] = max(0, target - (len(chains[index]) - 1))
+
+        def places(unit, index):
+            """Cheapest link of a chain to open for a unit, by added wire"""
             first = db.center(unit[0])
             last = db.center(unit[-1])
             best = None
-            for index, members in enumerate(chains):
-                if self.clock_port(db.insts[members[0]]["pins"]["CLK"]) != domain:
-                    continue
-                previous = ("port", f"scan_in[{index}]")
-                for position, member in enumerate(members):
-                    if isinstance(previous, tuple) or not FIRST_STAGE.search(plain(previous)):
-                        a = db.pin_point(previous) if isinstance(previous, tuple) else db.center(previous)
-                        b = db.center(member)
-                        cost = (abs(a[0] - first[0]) + abs(a[1] - first[1]) + abs(last[0] - b[0]) + abs(last[1] - b[1])
-                                - abs(a[0] - b[0]) - abs(a[1] - b[1]))
-                        if best is None or cost < best[0]:
-                            best = (cost, index, position)
-                    previous = member
-            if best is None:
+            previous = ("port", f"scan_in[{index}]")
+            for position, member in enumerate(chains[index]):
+                if isinstance(previous, tuple) or not FIRST_STAGE.search(plain(previous)):
+                    a = db.pin_point(previous) if isinstance(previous, tuple) else db.center(previous)
+                    b = db.center(member)
+                    cost = (abs(a[0] - first[0]) + abs(a[1] - first[1]) + abs(last[0] - b[0]) + abs(last[1] - b[1])
+                            - abs(a[0] - b[0]) - abs(a[1] - b[1]))
+                    if best is None or cost < best[0]:
+                        best = (cost, position)
+                previous = member
+            return best
+
+        # Place first the units that lose most by missing their cheapest chain
+        costs = []
+        for number, (unit, domain) in enumerate(zip(units, unit_domain)):
+            options = sorted((places(unit, i)[0], i) for i, d in enumerate(domain_of) if d == domain)
+            if not options:
                 fail(f"no scan chain on {domain} for {unit[0]}")
-            _, index, position = best
+            regret = options[1][0] - options[0][0] if len(options) > 1 else 0
+            costs.append((-regret, number, [i for _, i in options]))
+        lengths = []
+        for _, number, order in sorted(costs):
+            unit = units[number]
+            fitting = [i for i in order if room[i] >= len(unit)]
+            index = fitting[0] if fitting else max(order, key=lambda i: room[i])
+            if not fitting:
+                report(f"scan: no chain on {unit_domain[number]} has room for {len(unit)} more flops")
+            room[index] -= len(unit)
+            _, position = places(unit, index)
             member = chains[index][position]
             pin = "SCD" if "SCD" in db.insts[member]["pins"] else "D"
             db.connect(unit[0], "SCD", db.insts[member]["pins"][pin])
@@ -1190,6 +1290,7 @@ def main():
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     settings = {name: os.environ[name] for name in ("TIE_HI", "TIE_LO", "CTS_CLUSTER_SIZE", "CTS_CLUSTER_DIAMETER",
+                                                    "CTS_BUF_DISTANCE",
                                                     "CTS_BUFFERS", "SCAN_FLOP_CELL", "FLOP_CELL", "DONT_USE",
                                                     "CHANNEL_BUFFER")}
 
@@ -1261,6 +1362,7 @@ def main():
             if db.insts[inst]["pins"].get(pin) not in change.tree(root):
                 leaf_buffers += change.hook_clock(inst, pin, root)
     report(f"{leaf_buffers} buffers added to the clock trees")
+    change.report_clocks()
 
     # Enable and stitch the new scan flops, each synchronizer's stages together
     scan_enable = db.ports["scan_en"]["net"]

@@ -286,6 +286,20 @@ estimate_parasitics -global_routing
 report_corners eco_change_repair
 puts "$level: eco_change repair added or changed $repaired cells and reroutes [dict size $rewired] more nets"
 
+# Report the new registers' clock latency on the global routes, against one register of each closed leaf
+source flow/clock_latency.tcl
+set registers {}
+foreach name [dict keys $created] {
+  if {[regexp {^sg13g2_s?df} [[[find Inst $name] getMaster] getName]]} {
+    lappend registers $name
+  }
+}
+set ranges {}
+foreach corner {slow fast} {
+  dict set ranges $corner [session_ranges $corner $created]
+}
+report_new_clocks $registers $ranges eco_change $build/reports/eco_change_clock.rpt
+
 # Route in detail, then repair antennas as the route stage does
 set step [clock seconds]
 file delete -force $build/reports/route_drc.rpt
