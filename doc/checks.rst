@@ -28,10 +28,12 @@ Target                   Level          What it runs
 ``check-outline``        slice          utilization and aspect of the routed slice
 ``check-targets``        ``LEVEL``      floorplan and scan targets (run on the slice in CI)
 ``check-scan``           ``LEVEL``      scan shift simulation of the level's netlist
+``check-scan-eco``       ``LEVEL``      scan shift of the ECO'd slice or of the top reassembled with it
 ``check-reset-x``        top            reset simulation on the RTL, then on the netlists
 ``check-flat-timing``    top            flat timing in both modes at both corners
 ``check-tm2``            ``LEVEL``      TopMetal2 spacing beside wide lines
 ``check-channels``       top            width of the channels between the slices
+``check-models``         top            the top's hand-off timing models against flat timing
 ``own-checks``           both           all of the above at every level that applies
 ``own-checks-fault``     both           every fault target
 ======================== ============== =========================================================
@@ -39,7 +41,12 @@ Target                   Level          What it runs
 Every target has a twin with ``-fault`` appended to its name. ``own-checks``
 goes on after a failure and names every failed target at the end. Until both
 levels are routed, the flat timing targets need ``ESTIMATE=1`` (see Flat
-timing), and so does ``own-checks-fault``.
+timing), and so does ``own-checks-fault``. ``check-scan-eco`` and
+``check-flat-timing-eco`` read ``build/eco/``, which exists only after ``make
+eco-slice eco-top``, and ``check-models`` reads ``build/handoff/``, so
+``own-checks`` leaves them out. ``make signoff`` runs all three with their
+fault targets. The model check is described under Timing model check in
+*Tonale-TPG integration notes*.
 
 The following variables select the inputs.
 
@@ -91,9 +98,33 @@ The fault target ties the scan input of the middle flop of chain 1 low in a
 copy of the netlist and keeps the lengths of the intact netlist. Chain 1
 must fail.
 
+Every run prints each chain's length and the number of shift cycles over
+which it is compared (twice the length plus 40), then the total, and closes
+with the lengths, the total and the run time. These lines go to stdout and
+to ``scan_shift.log`` in the work folder.
+
+``check-scan-eco`` runs the same script on the late change. It reads
+``build/eco/tpg_slice/final.odb`` and, at the top,
+``build/eco/tpg_top/final.odb`` with the ECO'd slice's netlist. It also
+compares the slice's traced lengths with the lengths that the ECO logged
+(``scan chain N: ... flops before, ... after``), and a difference or a
+missing chain fails the trace. The script takes its inputs from these
+variables.
+
+==================== ======================================================= ==============================
+Variable             Meaning                                                 Default
+==================== ======================================================= ==============================
+``SCAN_LEVEL_DIR``   folder of the level's database                          ``build/LEVEL``
+``SCAN_SLICE_DIR``   folder of the slice's database, read at the top         ``build/tpg_slice``
+``SCAN_WORK_DIR``    work folder                                             ``build/checks/scan_LEVEL``
+``SCAN_ECO_LOG``     ECO log whose slice chain lengths must match the trace  none
+``SCAN_TIMEOUT``     limit of the simulation in seconds                      900
+==================== ======================================================= ==============================
+
 The simulation checks the shift path alone. Capture, the functional mux
-inputs of the scan flops and the shift timing are not covered. At the top
-the run takes about 40 s to 70 s, at the slice a few seconds.
+inputs of the scan flops and the shift timing are not covered. With
+``THREADS=3`` a run takes 135 s to 152 s at the top and 12 s to 15 s at the
+slice.
 
 Reset from an unknown state
 ---------------------------
@@ -201,8 +232,9 @@ Results on the routed databases
 -------------------------------
 
 The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
-in the release run R18 (``make own-checks``), and flat timing also on the
-top reassembled with the late change (``make check-flat-timing-eco``).
+in the release run R18 (``make own-checks``). Flat timing was also run on the
+top reassembled with the late change (``make check-flat-timing-eco``), and
+scan shift on the ECO'd slice and that top (``make check-scan-eco``).
 
 ================================ =========================================================== ==========
 Check                            Figure                                                      Verdict
@@ -211,6 +243,8 @@ outline, ``tpg_slice``           core 1330.08 x 669.06 µm, aspect 1.99, utiliza
 targets, ``tpg_top``             24 items, chains through slices 0 to 3 and then the top     pass
 scan shift, ``tpg_slice``        chains of 328, 329, 328, 329 and 46 flops                   pass
 scan shift, ``tpg_top``          chains of 1972, 1976, 1972, 1977 and 203 flops              pass
+scan shift, ECO'd slice          chains of 364, 333, 344, 332 and 73 flops, as logged          pass
+scan shift, late change top      chains of 2116, 1992, 2036, 1989 and 311 flops              pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
 flat timing                      ``func`` slow setup +0.073 ns, fast hold +0.041 ns           pass
 flat timing, late change         ``func`` slow setup +0.072 ns, fast hold +0.014 ns           pass
@@ -226,7 +260,8 @@ alone, R17c's flat timing failed on the hop into ``u_slice1`` (-0.121 ns).
 Shift mode passes at both corners, hold by 0.041 ns at the fast corner.
 
 Every fault target ran on R18's databases (``make own-checks-fault``) and
-rejected its faulty copy with the expected message. The target check's
+rejected its faulty copy with the expected message, and so did
+``check-scan-eco-fault`` at both levels. The target check's
 first faulty copy turns a slice to R0. A second faulty copy of the top
 moves the first top flop, through the buffer that placement put behind it,
 of chain 4 ahead of ``u_slice0``, and the check rejects it on the scan

@@ -112,64 +112,39 @@ Insertion delay
 The insertion delays below are read out of the Liberty files that ``make
 handoff`` wrote from R18's databases of the late change. The slice's are
 those of ``tpg_slice_CORNER.lib``, the ECO'd slice's models. The top's are
-those of ``tpg_top_CORNER.lib``, written with the slice's hand-off models
-loaded. Each figure is the rising edge's ``min_clock_tree_path`` to
-``max_clock_tree_path``, from the clock pin, with no driving cell on the pin
-and without derates. The falling edge's figures lie within 0.05 ns of these,
-except for the top's ``clk_ring`` at the typical and fast corners.
+those of ``tpg_top_CORNER.lib``, which is written from flat timing of the
+top with its four slices (see Timing models), so they run from the top's
+clock pins to the registers and SRAMs of both levels. Each figure is the
+rising edge's ``min_clock_tree_path`` to ``max_clock_tree_path``, from the
+clock pin, with no driving cell on the pin and without derates. The falling
+edge's figures lie within 0.06 ns of these.
 
 ==================== ================ ================ ================
 Clock                Slow (ns)        Typical (ns)     Fast (ns)
 ==================== ================ ================ ================
 slice ``clk``        0.912 to 2.038   0.584 to 1.312   0.402 to 0.894
 slice ``clk_ring``   0.290 to 0.387   0.193 to 0.264   0.133 to 0.185
-top ``clk``          0.668 to 0.718   0.446 to 0.480   0.312 to 0.333
-top ``clk_ring``     0.804 to 1.220   0.709 to 0.546   0.490 to 0.383
+top ``clk``          1.653 to 2.828   1.077 to 1.837   0.744 to 1.256
+top ``clk_ring``     1.105 to 1.321   0.709 to 0.880   0.490 to 0.614
 ==================== ================ ================ ================
 
-The top's figures in R18 are not the insertion delay to its registers, and
-you must not balance your tree to them. ``write_timing_model`` picks the
-earliest and the latest sink of a clock by their latency with a slice's own
-clock tree path added, and then writes only the part of that latency that
-lies in the top. In R18 both sinks of ``clk`` are slice clock pins at every
-corner, so the top's ``clk`` figures are close to the arrival at those pins
-and leave out the slices' trees. At the typical and fast corners the latest
-sink of ``clk_ring`` is a slice pin as well, which is why its maximum lies
-below its minimum there. The late change moved the latest sink of ``clk``
-into a slice. The ECO hangs some of its new flops on distant leaves of the
-slice's tree, which now reaches 2.038 ns at the slow corner against
-1.515 ns in the closed slice.
+At every corner the earliest ``clk`` sink is an SRAM clock pin in
+``u_slice1`` and the latest a register in ``u_slice2``. The ECO hangs some
+of its new flops on distant leaves of the slice's tree, which reaches
+2.038 ns at the slow corner against 1.515 ns in the closed slice, while the
+top was balanced on the closed slice's models. The top's own registers see
+``clk`` at up to 2.773 ns at the slow corner, with the 5% derates, and
+R18's sign-off of the top put the mean ``clk`` arrival at the top's port
+registers at 2.58 ns (slow), 1.64 ns (typical) and 1.12 ns (fast), with the
+buffer of the SDC driving the pin and the derates applied.
 
-The latency from the top's pins to the registers of both levels was read
-with ``report_clock_latency -include_internal_latency`` in sessions set up
-as the hand-off's model sessions, on the same databases and parasitics.
-These sessions wrote models identical to the hand-off's. The rising edge's
-latency is as follows, and the falling edge's lies within 0.06 ns of it.
-
-==================== ================ ================ ================
-Clock                Slow (ns)        Typical (ns)     Fast (ns)
-==================== ================ ================ ================
-top ``clk``          1.546 to 2.793   1.007 to 1.816   0.698 to 1.244
-top ``clk_ring``     1.050 to 1.280   0.673 to 0.837   0.466 to 0.587
-==================== ================ ================ ================
-
-These figures are estimates, because each slice is timed by its own model.
-The earliest ``clk`` sink lies in ``u_slice1`` and the latest in
-``u_slice2``. The top was balanced on the closed slice's models, and its
-own registers see ``clk`` at up to 2.773 ns at the slow corner. In R18's
-final stage of the top the latest of them was a sorter register in the
-strip (``u_sorter.arrival_data[9]_reg``). For comparison, R18's sign-off of
-the top put the mean ``clk`` arrival at the top's port registers at 2.58 ns
-(slow), 1.64 ns (typical) and 1.12 ns (fast), with the buffer of the SDC
-driving the pin and the 5% derates applied.
-
-Balance your clock tree to the top's ``clk`` pin with the latency figures.
-The setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count
-from the pin and already contain the insertion delay. The code inputs need
-0.98 to 1.73 ns of hold after the edge at the pin at the slow corner and
-0.50 to 0.78 ns at the fast corner (hand-off of R18), so the registers that
-drive ``code_data`` must be clocked close to the top's own insertion delay,
-or their paths need hold delay.
+Balance your clock tree to the top's ``clk`` pin with these figures. The
+setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count from
+the pin and already contain the insertion delay. The code inputs need 0.97
+to 1.73 ns of hold after the edge at the pin at the slow corner and 0.49 to
+0.78 ns at the fast corner, so the registers that drive ``code_data`` must
+be clocked close to the top's own insertion delay, or their paths need hold
+delay.
 
 Timing budgets
 --------------
@@ -294,14 +269,113 @@ The hand-off's own SPEFs read 1.1200 and 0.8800 at both levels in R18, and
 the slice's equal its released ``final_slow.spef`` and ``final_fast.spef``
 but for the date line.
 
-Each timing model is written in an OpenROAD session of its own, with one
-corner loaded, the clocks propagated and no driving cell on the clock
-ports. It is written in the flow's ``merged`` mode, in which neither
-``test_mode`` nor ``scan_en`` is held, so that one model keeps the arcs of
-both sign-off modes. A model carries no derate, and your timing applies its
-own. The hand-off's slow and typical models of R18's slice are byte for
-byte the views that ``make eco-slice`` wrote in R18, and its fast model
-differs from them in 11 values, by at most 0.00001 ns.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written by ``write_timing_model`` in a session of its
+own, with one corner loaded, the clocks propagated, no driving cell on the
+clock ports and the clock source latency set to 0. It is written in the
+flow's ``merged`` mode, in which neither ``test_mode`` nor ``scan_en`` is
+held, so that one model keeps the arcs of both sign-off modes. A model
+carries no derate, and your timing applies its own.
+
+The slice's models are written in OpenROAD from ``final.odb``. The hand-off's
+slow and typical models of R18's slice are byte for byte the views that
+``make eco-slice`` wrote in R18, and its fast model differs from them in
+11 values, by at most 0.00001 ns.
+
+The top's models are written in OpenSTA from the hand-off's own views
+(``flow/handoff_top.tcl``). The session links ``tpg_top.v`` with
+``tpg_slice.v``, reads the top's SPEF of the corner and the slice's SPEF
+once for each instance, and times the slices flat rather than through their
+models. With the slices' models, ``write_timing_model`` picked slice clock
+pins as the earliest and latest sinks and wrote only the top's part of
+their latency, so the clock-tree paths left out the slices' trees (R18 at
+the typical corner: ``clk_ring`` from 0.709 to 0.546 ns). Two constraints
+are added to the top's SDC, because the slices are no longer blocks:
+
+* ``set_max_delay 7.485 -ignore_clock_latency`` from ``clk`` to
+  ``clk_ring`` with its hold check cut, the bound of the slices' own
+  crossings in their SDC.
+* A false path from ``scan_en`` through the slices' ``scan_en`` pins. The
+  SDC cuts it to those pins, which are no endpoints in a flat netlist.
+  Without it the ``scan_en`` setup arc at the typical corner grew from
+  0.54 ns to 2.17 ns.
+
+Note that the reset arcs (``rst_n``, ``rst_ring_n``) are setup arcs against
+the clock pin like every other, with the capture latency subtracted,
+although the SDC bounds these paths with ``-ignore_clock_latency``.
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+``make check-models`` compares the top's three models with flat timing of
+the same netlists and SPEFs (``scripts/signoff/model_check.sh``). For each
+corner, an OpenSTA session reads the views as the model session does,
+removes derates, clock uncertainty and the SDC's port budgets, and loads
+every output with 10 fF, the SDC's load. It then sets an input delay and
+an output delay of 0 against each clock in turn and times the following
+items, each for a rising and a falling port:
+
+============================ ===================================================================
+Item                         Flat figure
+============================ ===================================================================
+setup of an input            period less the worst setup slack from the port, capture on the
+                             rising edge
+hold of an input             the worst hold slack from the port, negated
+reset bound of an input      the worst arrival less capture latency plus recovery over every
+                             endpoint of the bound
+clock-to-output, max and min latest and earliest arrival at the output less the launch edge
+clock-tree path, min and max ``report_clock_latency -include_internal_latency``
+============================ ===================================================================
+
+The model gives each output pin the capacitance of its net inside the
+block, and your timer adds that to the load outside when it looks up the
+pin's clock-to-output table. OpenSTA does so: with the slow model of R18 in
+a one-cell netlist and 10 fF on ``frame_data[49]``, it timed the pin's
+driver at 0.0772 pF, the pin's 0.0672 pF and the 10 fF. The check therefore
+reads each output table at the pin's capacitance plus 10 fF, and the
+model's single table serves both the latest and the earliest figure. The
+cut to ``scan_out`` in the SDC is taken out in the check's session, because
+the model keeps those arcs. Every item of a model must have a flat figure
+and every flat figure an item of the model. The check prints one line per
+item and fails on any difference beyond the tolerance, on a missing view,
+on a table that it cannot read, on a session that stops or times out
+(30 min) and on a corner with no item compared.
+
+The check allows 0.05 ns on every item (``MODEL_CHECK_TOLERANCE``). The
+setup, hold and clock-tree figures are the same timing in both sessions, so
+they differ only by the rounding of the Liberty values to 0.00001 ns. The
+clock-to-output tables are piecewise linear in the load, while the driver's
+delay is not, and read between their points they came within 0.003 ns of
+flat timing on R18's databases. The steepest output table rises by
+2.4 ns/pF at the slow corner, so 0.05 ns allows for about 20 fF of load
+error, twice the check's load, and it stays a quarter of the 0.2 ns that
+the faulty copy moves.
+
+On R18's databases every item of the three models lay within 0.003 ns of
+flat timing.
+
+========= ====== =============== =============== =========================
+Corner    Items  Setup and hold  Clock-tree      Clock-to-output, worst
+                 worst           paths, worst
+========= ====== =============== =============== =========================
+slow      1382   0.00001 ns      0.00000 ns      -0.00290 ns
+typical   1382   0.00001 ns      0.00000 ns      -0.00245 ns
+fast      1382   0.00001 ns      0.00000 ns      -0.00145 ns
+========= ====== =============== =============== =========================
+
+Each corner has 1086 setup and hold items, 288 clock-to-output items and 8
+clock-tree items, and a difference is the model's figure less the flat one.
+Each flat session took 3 to 3.5 min on 4 threads beside other jobs.
+
+``make check-models-fault`` copies the typical model with the rising
+``max_clock_tree_path`` of ``clk`` 0.2 ns later, and requires the check of
+that corner to fail on exactly that item. On R18's databases it ended as
+follows::
+
+   model_check: FAIL typ max_tree clk rise model 2.03722 flat 1.83722 diff +0.20000
+   model_check: the faulty copy is rejected as expected
 
 The SDC of each mode is the flow's SDC as the timer reads it once the
 clocks are propagated. Its port budgets name the register nearest the mean
@@ -549,7 +623,8 @@ View                         Made from the released level
 ``LEVEL_slow.spef``          ``final.odb``, extracted at nominal RC and scaled by 1.12
 ``LEVEL_fast.spef``          ``final.odb``, extracted at nominal RC and scaled by 0.88
 ``LEVEL_CORNER.lib``         ``final.odb`` with that corner's parasitics, by
-                             ``write_timing_model``, the top with the slice's hand-off models
+                             ``write_timing_model``, and the top's from the hand-off's netlists
+                             and SPEFs timed flat (see Timing models)
 ``LEVEL_MODE.sdc``           the level's SDC read with ``SDC_MODE`` set to ``func`` or
                              ``shift`` on ``final.odb``, by ``write_sdc``
 ============================ ===================================================================
@@ -573,7 +648,10 @@ default release and an empty output folder::
    make handoff HANDOFF_THREADS=3
 
 It took 4 min 55 s on 3 threads, beside other jobs of the machine, and
-wrote the 20 views, 199 MB in all.
+wrote the 20 views, 199 MB in all. Once the top's models were moved to flat
+timing, ``make handoff HANDOFF_THREADS=4`` wrote only those three again, in
+3 min 24 s beside other jobs. The sizes below are those of the current
+views.
 
 ========================= ============== ========================= ==============
 Slice view                Bytes          Top view                  Bytes
@@ -581,9 +659,9 @@ Slice view                Bytes          Top view                  Bytes
 ``tpg_slice.gds``         24,777,256     ``tpg_top.gds``           63,503,236
 ``tpg_slice.lef``         34,217         ``tpg_top.lef``           74,778
 ``tpg_slice.v``           2,256,855      ``tpg_top.v``             2,786,883
-``tpg_slice_slow.lib``    153,744        ``tpg_top_slow.lib``      229,135
-``tpg_slice_typ.lib``     153,741        ``tpg_top_typ.lib``       229,134
-``tpg_slice_fast.lib``    153,743        ``tpg_top_fast.lib``      229,134
+``tpg_slice_slow.lib``    153,744        ``tpg_top_slow.lib``      228,983
+``tpg_slice_typ.lib``     153,741        ``tpg_top_typ.lib``       228,980
+``tpg_slice_fast.lib``    153,743        ``tpg_top_fast.lib``      228,982
 ``tpg_slice_slow.spef``   19,761,630     ``tpg_top_slow.spef``     31,973,254
 ``tpg_slice_fast.spef``   19,773,854     ``tpg_top_fast.spef``     31,997,721
 ``tpg_slice_func.sdc``    75,689         ``tpg_top_func.sdc``      151,691
@@ -622,8 +700,11 @@ The following was run on the hand-off in R18:
   configurations. Sorted line by line, they differ only in the number of
   digits, in the unit of the loads (fF in sign-off's) and in the registers
   that the port budgets name.
-* The top's timing models written again at each corner, with the latency
-  report quoted under Insertion delay.
+* ``make handoff HANDOFF_THREADS=4`` after the top's models were moved to
+  flat timing. It wrote the three top models again and no other view, and
+  the manifest lists every other view with its earlier sha1.
+* ``make check-models`` and ``make check-models-fault`` on those models
+  (see Timing model check).
 * A trace of the scan chains in R18's final netlists (see Scan).
 
 The following was not run:
@@ -632,7 +713,8 @@ The following was not run:
   run from an empty folder, a run with every view up to date and the runs
   with a view emptied. Those were run on R15's databases before commit
   6a2e60c changed the extraction session, and were not repeated.
-* Sign-off, flat timing or any chip-level timing on the hand-off views.
+* Sign-off or any chip-level timing on the hand-off views. Flat timing
+  ran on them only in the model check.
 * A check of ``tpg_top.lef`` against ``tpg_top.gds``, or of the hand-off
   GDS with the kit's decks. The GDS files are byte copies of the released
   ones.

@@ -3,7 +3,9 @@
 
 # Both levels are built to GDS, then the late change's ECO and the top's
 # reassembly, the sign-off command on the four configurations, the own
-# scripts with their faulty copies and flat timing of the reassembled top.
+# scripts with their faulty copies, flat timing and scan shift of the
+# late change, and the hand-off views with the top's models checked
+# against flat timing.
 # Every part runs, and any failure fails. The slice's sign-off and ECO run
 # beside the top's build. The tops' sign-off runs go one after the other,
 # since each writes runs/signoff.csv under --record. THREADS pins the flow's
@@ -49,10 +51,14 @@ $make LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc gds |
 $make LEVEL=tpg_slice BUILD_DIR=build/tpg_slice SDC=flow/sdc/tpg_slice.sdc VIEWS_FROM=final views \
   || { echo "signoff: FAIL tpg_slice views"; exit 1; }
 
-# Beside the top: the slice's sign-off, its ECO, and the ECO'd slice's sign-off
+# Beside the top: the slice's sign-off, its ECO, the ECO'd slice's sign-off and scan shift
 (
   part tpg_slice config tpg_slice
-  part eco-slice $make eco-slice && part tpg_slice_eco config tpg_slice_eco
+  if part eco-slice $make eco-slice; then
+    part tpg_slice_eco config tpg_slice_eco
+    part scan-eco-slice $make LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-scan-eco
+    part scan-eco-slice-fault $make LEVEL=tpg_slice SDC=flow/sdc/tpg_slice.sdc check-scan-eco-fault
+  fi
 ) &
 side=$!
 
@@ -74,7 +80,14 @@ part eco-top $make eco-top
 ) &
 part own-checks $make own-checks
 part own-checks-fault $make own-checks-fault
-test "$(cat "$logs/eco-top.rc")" = 0 && part flat-timing-eco $make LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-flat-timing-eco
+if [ "$(cat "$logs/eco-top.rc")" = 0 ]; then
+  part flat-timing-eco $make LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-flat-timing-eco
+  part scan-eco-top $make LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-scan-eco
+  part scan-eco-top-fault $make LEVEL=tpg_top SDC=flow/sdc/tpg_top.sdc check-scan-eco-fault
+  part handoff $make handoff
+  part check-models $make check-models
+  part check-models-fault $make check-models-fault
+fi
 wait
 
 # Verdict
@@ -83,7 +96,8 @@ for config in $configs; do
   verdict=$(tail -1 "$logs/$config.log" 2>/dev/null | grep '^SIGNOFF' || echo "no verdict")
   echo "signoff: $config: $verdict"
 done
-for name in tpg_slice eco-slice tpg_slice_eco eco-top tpg_top tpg_top_eco own-checks own-checks-fault flat-timing-eco; do
+for name in tpg_slice eco-slice tpg_slice_eco scan-eco-slice scan-eco-slice-fault eco-top tpg_top tpg_top_eco \
+  own-checks own-checks-fault flat-timing-eco scan-eco-top scan-eco-top-fault handoff check-models check-models-fault; do
   if [ "$(cat "$logs/$name.rc" 2>/dev/null)" != 0 ]; then
     failed="$failed $name"
   fi
@@ -92,4 +106,4 @@ if [ -n "$failed" ]; then
   echo "signoff: FAIL$failed (logs in $logs)"
   exit 1
 fi
-echo "signoff: PASS, four configurations, the own checks, their faulty copies and flat timing of the reassembled top"
+echo "signoff: PASS, four configurations, the own checks, their faulty copies, flat timing and scan shift of the reassembled top, and the hand-off models against flat timing"
