@@ -8,14 +8,16 @@ beats. You receive it as one hard block, ``tpg_top``, which contains four
 placements of the hardened slice ``tpg_slice``. Its function and ports are
 specified in *Tonale-TPG specification* and *Tonale-TPG interface*.
 
-The figures come from run R18, the release. R18 built both levels and the
-late change from a clean checkout of commit 620568d with an empty build
-folder (``make signoff THREADS=8``), and the four configurations were then
-signed off with ``--record`` and with ``signoff run --release``. The
-hand-off views were written by ``make handoff`` from R18's databases of the
-late change (see Hand-off views). A figure that rests on the abstract or
-timing model of a lower level, or on the typical corner alone, is called an
-estimate where it is given.
+The figures come from run R19, the release run of 1.1. R19 built both
+levels and the late change from a clean checkout of commit bc6ed07 with an
+empty build folder (``make signoff THREADS=8``), signed the four
+configurations off with ``--record`` and then with ``signoff run
+--release``, and wrote the hand-off views from its databases of the late
+change (see Hand-off views). Where R19 repeated R18 exactly, as for the
+closed slice and the top's placement, pins and routes, figures of R18 are
+still named as such. A figure that rests on the abstract or timing model
+of a lower level, or on the typical corner alone, is called an estimate
+where it is given.
 
 Outline and pins
 ----------------
@@ -110,39 +112,38 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays below are read out of the Liberty files that ``make
-handoff`` wrote from R18's databases of the late change. The slice's are
+handoff`` wrote from R19's databases of the late change. The slice's are
 those of ``tpg_slice_CORNER.lib``, the ECO'd slice's models. The top's are
 those of ``tpg_top_CORNER.lib``, which is written from flat timing of the
 top with its four slices (see Timing models), so they run from the top's
 clock pins to the registers and SRAMs of both levels. Each figure is the
 rising edge's ``min_clock_tree_path`` to ``max_clock_tree_path``, from the
-clock pin, with no driving cell on the pin and without derates. The falling
-edge's figures lie within 0.06 ns of these.
+clock pin, with no driving cell on the pin and without derates.
 
 ==================== ================ ================ ================
 Clock                Slow (ns)        Typical (ns)     Fast (ns)
 ==================== ================ ================ ================
-slice ``clk``        0.912 to 2.038   0.584 to 1.312   0.402 to 0.894
-slice ``clk_ring``   0.290 to 0.387   0.193 to 0.264   0.133 to 0.185
-top ``clk``          1.653 to 2.828   1.077 to 1.837   0.744 to 1.256
-top ``clk_ring``     1.105 to 1.321   0.709 to 0.880   0.490 to 0.614
+slice ``clk``        0.917 to 1.557   0.588 to 1.001   0.405 to 0.688
+slice ``clk_ring``   0.235 to 0.332   0.149 to 0.225   0.103 to 0.162
+top ``clk``          1.659 to 2.645   1.082 to 1.693   0.748 to 1.153
+top ``clk_ring``     1.105 to 1.220   0.709 to 0.815   0.490 to 0.573
 ==================== ================ ================ ================
 
-At every corner the earliest ``clk`` sink is an SRAM clock pin in
-``u_slice1`` and the latest a register in ``u_slice2``. The ECO hangs some
-of its new flops on distant leaves of the slice's tree, which reaches
-2.038 ns at the slow corner against 1.515 ns in the closed slice, while the
-top was balanced on the closed slice's models. The top's own registers see
-``clk`` at up to 2.773 ns at the slow corner, with the 5% derates, and
-R18's sign-off of the top put the mean ``clk`` arrival at the top's port
-registers at 2.58 ns (slow), 1.64 ns (typical) and 1.12 ns (fast), with the
-buffer of the SDC driving the pin and the derates applied.
+The ECO'd slice's insertion delays lie within 0.042 ns of the closed
+slice's (0.905 to 1.515 ns and 0.265 to 0.290 ns at the slow corner), to
+which the top's tree was balanced (see Late change). In R18 the ECO had
+taken the slice's ``clk`` to 2.038 ns at the slow corner. The top's own
+registers see ``clk`` at up to 2.773 ns at the slow corner with the 5%
+derates (R18), and R18's sign-off of the top put the mean ``clk`` arrival
+at the top's port registers at 2.58 ns (slow), 1.64 ns (typical) and
+1.12 ns (fast), with the buffer of the SDC driving the pin and the derates
+applied.
 
 Balance your clock tree to the top's ``clk`` pin with these figures. The
 setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count from
 the pin and already contain the insertion delay. The code inputs need 0.97
 to 1.73 ns of hold after the edge at the pin at the slow corner and 0.49 to
-0.78 ns at the fast corner, so the registers that drive ``code_data`` must
+0.77 ns at the fast corner (R19), so the registers that drive ``code_data`` must
 be clocked close to the top's own insertion delay, or their paths need hold
 delay.
 
@@ -348,33 +349,33 @@ setup, hold and clock-tree figures are the same timing in both sessions, so
 they differ only by the rounding of the Liberty values to 0.00001 ns. The
 clock-to-output tables are piecewise linear in the load, while the driver's
 delay is not, and read between their points they came within 0.003 ns of
-flat timing on R18's databases. The steepest output table rises by
+flat timing on the databases of R18 and R19. The steepest output table rises by
 2.4 ns/pF at the slow corner, so 0.05 ns allows for about 20 fF of load
 error, twice the check's load, and it stays a quarter of the 0.2 ns that
 the faulty copy moves.
 
-On R18's databases every item of the three models lay within 0.003 ns of
-flat timing.
+In ``make signoff`` of R19 every item of the three models lay within
+0.003 ns of flat timing (``model_check: PASS 4146 items at 3 corners
+within 0.05 ns, outputs at 0.010 pF``).
 
 ========= ====== =============== =============== =========================
 Corner    Items  Setup and hold  Clock-tree      Clock-to-output, worst
                  worst           paths, worst
 ========= ====== =============== =============== =========================
-slow      1382   0.00001 ns      0.00000 ns      -0.00290 ns
-typical   1382   0.00001 ns      0.00000 ns      -0.00245 ns
-fast      1382   0.00001 ns      0.00000 ns      -0.00145 ns
+slow      1382   +0.00006 ns     0.00000 ns      -0.00290 ns
+typical   1382   -0.00001 ns     0.00000 ns      -0.00244 ns
+fast      1382   +0.00005 ns     0.00000 ns      -0.00145 ns
 ========= ====== =============== =============== =========================
 
 Each corner has 1086 setup and hold items, 288 clock-to-output items and 8
 clock-tree items, and a difference is the model's figure less the flat one.
-Each flat session took 3 to 3.5 min on 4 threads beside other jobs.
+Each flat session took 3.5 min on 4 threads beside the tops' sign-off runs.
 
 ``make check-models-fault`` copies the typical model with the rising
 ``max_clock_tree_path`` of ``clk`` 0.2 ns later, and requires the check of
-that corner to fail on exactly that item. On R18's databases it ended as
-follows::
+that corner to fail on exactly that item. In R19 it ended as follows::
 
-   model_check: FAIL typ max_tree clk rise model 2.03722 flat 1.83722 diff +0.20000
+   model_check: FAIL typ max_tree clk rise model 1.89334 flat 1.69334 diff +0.20000
    model_check: the faulty copy is rejected as expected
 
 The SDC of each mode is the flow's SDC as the timer reads it once the
@@ -407,10 +408,10 @@ straps.
 ============================ ============================= ================================
 Figure                       Value                         Source
 ============================ ============================= ================================
-slice power                  20.59 mW                      R18 sign-off of the slice with
+slice power                  20.59 mW                      R19 sign-off of the slice with
                                                            the late change (closed slice
                                                            19.64 mW)
-top power, slices included   113.5 mW (95 mA at 1.20 V)    R18 sign-off of the top with
+top power, slices included   113.5 mW (95 mA at 1.20 V)    R19 sign-off of the top with
                                                            the late change (closed top
                                                            109.6 mW)
 ============================ ============================= ================================
@@ -540,23 +541,38 @@ Chain    Flops per      Flops per      Top's flops  Flops in the   Flops in the
          slice, closed  slice, late                 chain, closed  chain, late
                         change                                     change
 ======== ============== ============== ============ ============== ==============
-0        328            364            660          1,972          2,116
-1        329            333            660          1,976          1,992
-2        328            344            660          1,972          2,036
-3        329            332            661          1,977          1,989
+0        328            343            660          1,972          2,032
+1        329            344            660          1,976          2,036
+2        328            343            660          1,972          2,032
+3        329            343            661          1,977          2,033
 4        46             73             19           203            311
 ======== ============== ============== ============ ============== ==============
 
-The lengths are those of R18. The global placement logs of both levels
+The lengths are those of R19. The global placement logs of both levels
 print the closed lengths, and the late change's log of the slice
 (``eco_change.log``) prints each chain's length before and after the
-change. A trace of R18's final netlists gives the same counts, with every
-chain entering ``u_slice0`` from ``scan_in[k]``, passing slices 0 to 3 and
-then the top's flops, and ending on the top's lockup latch. The released
-block has the late change, so load and unload take 2,116 shift cycles
-(1,977 with the closed slice). The ECO stitches each new flop in where it
-adds the least wire, without regard to the chains' lengths, which leaves
-them uneven.
+change. The ECO shares its new ``clk`` flops among chains 0 to 3 so that
+they differ by one flop at most, and puts its new ``clk_ring`` flops into
+chain 4. Every chain enters ``u_slice0`` from ``scan_in[k]``, passes
+slices 0 to 3 and then the top's flops, and ends on the top's lockup latch.
+
+The project's scan shift simulation (see Scan shift in *Tonale-TPG sign-off
+scripts*) ran in ``make signoff`` of R19 on the netlists of the ECO'd slice
+and of the top reassembled with it, and on the closed levels. Every chain
+passed, and every bit left ``scan_out[k]`` as many cycles after it entered
+as the chain has flops. Each chain was compared over twice its length plus
+40 cycles, and a load and unload of the released block takes 2,036 shift
+cycles.
+
+======== ===================== ===================== ===================== =====================
+Chain    Slice flops           Slice shift cycles    Top flops             Top shift cycles
+======== ===================== ===================== ===================== =====================
+0        343                   726                   2,032                 4,104
+1        344                   728                   2,036                 4,112
+2        343                   726                   2,032                 4,104
+3        343                   726                   2,033                 4,106
+4        73                    186                   311                   662
+======== ===================== ===================== ===================== =====================
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset pins
@@ -578,6 +594,29 @@ the database is saved. The ECO'd slice's abstract therefore has the same
 obstructions as the closed one, and in R18 the two abstracts are identical
 byte for byte.
 
+The ECO clocks each new register from a leaf buffer of its own clock's
+tree. A register joins the nearest leaf net that has room under the fanout
+limit of 8 within 100 um, the tree's buffer distance. Otherwise the ECO
+copies the nearest leaf's buffer, and the buffers above it where their
+input net is full or far, onto the lowest input net that has room and is
+driven by a tree buffer or a port. A clock gate's own net is never used,
+because its weak output slowed a whole gated tree by 0.44 ns in a trial.
+The copies are placed from that net to the register, and each is sized by
+the wire that it drives, so that the register's latency stays near its
+tree's. A single copy far from its register sits at the net and drives the
+wire itself, which kept the latency 0.12 ns closer to the tree's than a
+copy beside the register did in a trial at the slow corner. The log
+(``eco_change.log``) prints each new register's leaf buffer, its distance
+and its latency on the global routes, and ``reports/eco_clock.txt`` gives
+the latency of each at every corner after extraction against the closed
+slice's models, with both levels' insertion delays.
+
+The ECO stitches its new ``clk`` registers into chains 0 to 3 so that their
+lengths differ by one flop at most, each where it adds the least wire in a
+chain with room, and its new ``clk_ring`` registers into chain 4. The two
+stages of a synchronizer stay together, and no register follows a
+synchronizer's first stage.
+
 ``make eco-top`` then reads the closed top's DEF again against the ECO'd
 slice's LEF (``flow/eco_top.tcl``), sets the closed top's core area, which a
 DEF does not carry, and writes ``build/eco/tpg_top/final.odb``. It checks
@@ -590,7 +629,7 @@ Their outputs are ``build/eco/tpg_slice/`` and ``build/eco/tpg_top/``, with
 the same file names as a closed level. The slice keeps its outline, its
 pins and its pin order, so the slice placements above stay as they are.
 The ring grows from 84 to 120 stages, and the longest scan chain from 1,977
-to 2,116 flops (see Scan). ``make handoff`` reads these two folders by
+to 2,036 flops (see Scan). ``make handoff`` reads these two folders by
 default.
 
 Hand-off views
@@ -642,30 +681,24 @@ Liberty files, because ``write_sdc`` states none. The nominal SPEF of each
 level stays in ``work/``, every session's log in ``logs/`` and the stamps
 in ``stamps/``.
 
-In R18 the target was run once on the release's databases, with the
-default release and an empty output folder::
-
-   make handoff HANDOFF_THREADS=3
-
-It took 4 min 55 s on 3 threads, beside other jobs of the machine, and
-wrote the 20 views, 199 MB in all. Once the top's models were moved to flat
-timing, ``make handoff HANDOFF_THREADS=4`` wrote only those three again, in
-3 min 24 s beside other jobs. The sizes below are those of the current
-views.
+In R19 the target ran inside ``make signoff`` on the release's databases,
+with the default release and an empty output folder, on 3 threads beside
+the sign-off runs of the tops. It took 8 minutes and wrote the 20 views,
+190 MB in all.
 
 ========================= ============== ========================= ==============
 Slice view                Bytes          Top view                  Bytes
 ========================= ============== ========================= ==============
-``tpg_slice.gds``         24,777,256     ``tpg_top.gds``           63,503,236
+``tpg_slice.gds``         24,770,986     ``tpg_top.gds``           63,492,146
 ``tpg_slice.lef``         34,217         ``tpg_top.lef``           74,778
-``tpg_slice.v``           2,256,855      ``tpg_top.v``             2,786,883
-``tpg_slice_slow.lib``    153,744        ``tpg_top_slow.lib``      228,983
-``tpg_slice_typ.lib``     153,741        ``tpg_top_typ.lib``       228,980
-``tpg_slice_fast.lib``    153,743        ``tpg_top_fast.lib``      228,982
-``tpg_slice_slow.spef``   19,761,630     ``tpg_top_slow.spef``     31,973,254
-``tpg_slice_fast.spef``   19,773,854     ``tpg_top_fast.spef``     31,997,721
-``tpg_slice_func.sdc``    75,689         ``tpg_top_func.sdc``      151,691
-``tpg_slice_shift.sdc``   75,865         ``tpg_top_shift.sdc``     150,211
+``tpg_slice.v``           2,255,231      ``tpg_top.v``             2,786,883
+``tpg_slice_slow.lib``    153,745        ``tpg_top_slow.lib``      228,982
+``tpg_slice_typ.lib``     153,743        ``tpg_top_typ.lib``       228,981
+``tpg_slice_fast.lib``    153,745        ``tpg_top_fast.lib``      228,982
+``tpg_slice_slow.spef``   19,757,967     ``tpg_top_slow.spef``     31,968,861
+``tpg_slice_fast.spef``   19,769,918     ``tpg_top_fast.spef``     31,993,321
+``tpg_slice_func.sdc``    73,027         ``tpg_top_func.sdc``      151,691
+``tpg_slice_shift.sdc``   73,203         ``tpg_top_shift.sdc``     150,211
 ========================= ============== ========================= ==============
 
 To time the block flat, link ``tpg_top.v`` with ``tpg_slice.v``, read the
@@ -675,37 +708,36 @@ with ``-path u_sliceN``.
 Status of the views
 -------------------
 
-R18 is the release, and the hand-off views are written from its databases
-with the late change. The release sign-off (``signoff run --release``)
-passed all four configurations (SIGNOFF PASS), with 30 checks for the
-closed slice, 31 for the slice with the late change, 31 for the closed top
-and 32 for the top with the late change.
+R19 is the release of 1.1, and the hand-off views are written from its
+databases with the late change. The release sign-off (``signoff run
+--release``) passed all four configurations (SIGNOFF PASS), with 30 checks
+for the closed slice, 31 for the slice with the late change, 31 for the
+closed top and 32 for the top with the late change.
 
-The following was run on the hand-off in R18:
+The following was run on the hand-off in R19, inside ``make signoff``:
 
-* ``make handoff`` on R18's databases of the late change, once, from an
-  empty folder. It wrote the 20 views and the manifest.
+* ``make handoff`` from an empty folder. It wrote the 20 views and the
+  manifest.
+* ``make check-models`` and ``make check-models-fault`` on the top's three
+  models (see Timing model check).
+* The scan shift simulation of the late change at both levels, on the
+  netlists of the released databases (see Scan).
+
+The following was run on R18's hand-off only, and not repeated in R19:
+
 * A comparison of the hand-off slice views with the ECO'd slice's own
   files. The GDS, the netlist, the abstract and the slow and typical models
-  are identical, the fast model differs in 11 values by at most
-  0.00001 ns, and both SPEFs equal ``final_slow.spef`` and
-  ``final_fast.spef`` but for the date line. The ECO'd slice's abstract is
-  also identical to the closed slice's.
+  were identical, the fast model differed in 11 values by at most
+  0.00001 ns, and both SPEFs equalled ``final_slow.spef`` and
+  ``final_fast.spef`` but for the date line.
 * A comparison of the hand-off top views with the reassembled top's files.
-  The GDS and the netlist are identical, and both SPEFs hold the same
-  total capacitance as ``final_slow.spef`` and ``final_fast.spef``. They
-  were not compared net by net.
+  The GDS and the netlist were identical, and both SPEFs held the same
+  total capacitance as ``final_slow.spef`` and ``final_fast.spef``.
 * A comparison of both levels' ``func`` and ``shift`` SDCs with the
-  constraints that R18's release sign-off read at each corner, in all four
-  configurations. Sorted line by line, they differ only in the number of
-  digits, in the unit of the loads (fF in sign-off's) and in the registers
-  that the port budgets name.
-* ``make handoff HANDOFF_THREADS=4`` after the top's models were moved to
-  flat timing. It wrote the three top models again and no other view, and
-  the manifest lists every other view with its earlier sha1.
-* ``make check-models`` and ``make check-models-fault`` on those models
-  (see Timing model check).
-* A trace of the scan chains in R18's final netlists (see Scan).
+  constraints that the release sign-off read at each corner. Sorted line
+  by line, they differed only in the number of digits, in the unit of the
+  loads (fF in sign-off's) and in the registers that the port budgets
+  name.
 
 The following was not run:
 
@@ -715,9 +747,7 @@ The following was not run:
   6a2e60c changed the extraction session, and were not repeated.
 * Sign-off or any chip-level timing on the hand-off views. Flat timing
   ran on them only in the model check.
+* A comparison of the slice's timing models with flat timing of the slice.
 * A check of ``tpg_top.lef`` against ``tpg_top.gds``, or of the hand-off
   GDS with the kit's decks. The GDS files are byte copies of the released
   ones.
-* A scan shift of the chains with the late change. The project's own scan
-  check shifted the chains of the closed levels in R18 (see Scan shift in
-  *Tonale-TPG sign-off scripts*).

@@ -24,36 +24,37 @@ tpg_slice_eco,bench_parity_counts_checked,52
 tpg_slice_eco,bench_parity_failing_reads,522
 tpg_slice_eco,bench_parity_zeroed_returns,522
 tpg_slice_eco,bench_void_checks,27
-tpg_slice_eco,cell_area_um2,274613
+tpg_slice_eco,cell_area_um2,273856
 tpg_slice_eco,core_area_um2,889903
 tpg_slice_eco,die_area_um2,906454
 tpg_slice_eco,excepted_endpoints,3030
 tpg_slice_eco,exceptions,10
-tpg_slice_eco,hold_slack_ns,0.015206
+tpg_slice_eco,hold_slack_ns,0.062055
 tpg_slice_eco,max_delays_ns,7.485
+tpg_slice_eco,parity_reads_not_zeroed,0
 tpg_slice_eco,period_ns,7.485
-tpg_slice_eco,power_mw,20.5905
-tpg_slice_eco,setup_slack_ns,0.301246
+tpg_slice_eco,power_mw,20.5896
+tpg_slice_eco,setup_slack_ns,0.286855
 tpg_slice_eco,synth_cells,16670
 tpg_slice_eco,timed_endpoints,9453
-tpg_slice_eco,wire_length_um,1.23851e+06
+tpg_slice_eco,wire_length_um,1.23981e+06
 tpg_top,bench_bank_wait_latency_cycles,26
 tpg_top,bench_crossings_per_kcycle,300
 tpg_top,bench_cycles,3393
 tpg_top,bench_latency_cycles,26
-tpg_top,cell_area_um2,384667
+tpg_top,cell_area_um2,384669
 tpg_top,core_area_um2,5.25817e+06
 tpg_top,die_area_um2,5.25817e+06
 tpg_top,excepted_endpoints,5552
 tpg_top,exceptions,13
-tpg_top,hold_slack_ns,0.037297
+tpg_top,hold_slack_ns,0.036185
 tpg_top,max_delays_ns,7.485
 tpg_top,period_ns,7.485
 tpg_top,power_mw,109.608
-tpg_top,setup_slack_ns,0.040378
+tpg_top,setup_slack_ns,0.03971
 tpg_top,synth_cells,16775
 tpg_top,timed_endpoints,16860
-tpg_top,wire_length_um,2.29901e+06
+tpg_top,wire_length_um,2.29895e+06
 tpg_top_eco,bench_bank_wait_latency_cycles,26
 tpg_top_eco,bench_crossings_per_kcycle,300
 tpg_top_eco,bench_cycles,3873
@@ -62,16 +63,17 @@ tpg_top_eco,bench_parity_counts_checked,52
 tpg_top_eco,bench_parity_failing_reads,522
 tpg_top_eco,bench_parity_zeroed_returns,522
 tpg_top_eco,bench_void_checks,27
-tpg_top_eco,cell_area_um2,384667
+tpg_top_eco,cell_area_um2,384669
 tpg_top_eco,core_area_um2,5.25817e+06
 tpg_top_eco,die_area_um2,5.25817e+06
 tpg_top_eco,excepted_endpoints,5552
 tpg_top_eco,exceptions,13
-tpg_top_eco,hold_slack_ns,0.037399
+tpg_top_eco,hold_slack_ns,0.036188
 tpg_top_eco,max_delays_ns,7.485
+tpg_top_eco,parity_reads_not_zeroed,0
 tpg_top_eco,period_ns,7.485
-tpg_top_eco,power_mw,113.501
-tpg_top_eco,setup_slack_ns,0.040084
+tpg_top_eco,power_mw,113.494
+tpg_top_eco,setup_slack_ns,0.039365
 tpg_top_eco,synth_cells,16775
 tpg_top_eco,timed_endpoints,16860
-tpg_top_eco,wire_length_um,2.29901e+06
+tpg_top_eco,wire_length_um,2.29895e+06
