@@ -595,21 +595,51 @@ obstructions as the closed one, and in R18 the two abstracts are identical
 byte for byte.
 
 The ECO clocks each new register from a leaf buffer of its own clock's
-tree. A register joins the nearest leaf net that has room under the fanout
-limit of 8 within 100 um, the tree's buffer distance. Otherwise the ECO
-copies the nearest leaf's buffer, and the buffers above it where their
-input net is full or far, onto the lowest input net that has room and is
-driven by a tree buffer or a port. A clock gate's own net is never used,
-because its weak output slowed a whole gated tree by 0.44 ns in a trial.
-The copies are placed from that net to the register, and each is sized by
-the wire that it drives, so that the register's latency stays near its
-tree's. A single copy far from its register sits at the net and drives the
-wire itself, which kept the latency 0.12 ns closer to the tree's than a
-copy beside the register did in a trial at the slow corner. The log
-(``eco_change.log``) prints each new register's leaf buffer, its distance
-and its latency on the global routes, and ``reports/eco_clock.txt`` gives
-the latency of each at every corner after extraction against the closed
-slice's models, with both levels' insertion delays.
+tree (``flow/eco_change.py``). ``ECO_CLOCK_HOOKUP`` selects how; ``gated``
+is the default:
+
+- ``nearest``, as in R19: a register joins the nearest leaf net that has
+  room under the fanout limit of 8 within 100 um, the tree's buffer
+  distance. Otherwise the ECO copies the nearest leaf's buffer, and the
+  buffers above it where their input net is full or far, onto the lowest
+  input net that has room and is driven by a tree buffer or a port. A clock
+  gate's own net is never used, because its weak output slowed a whole
+  gated tree by 0.44 ns in a trial. The copies are placed from that net to
+  the register, and each is sized by the wire that it drives. A single copy
+  far from its register sits at the net and drives the wire itself.
+- ``gated``: as ``nearest``, with two rules. A new register behind a
+  clock gate whose tree holds at most 64 closed registers is first placed
+  at the median of those registers. Its logic cone stays by the cone's own
+  pins, and the wire from the cone to the register is repeated: one
+  ``sg13g2_buf_8`` (``ECO_REPEATER``) beside the cone's output, which may be
+  a weak gate, and one more every 400 um. The parity registers of an SRAM
+  word therefore sit among the word's registers, where a leaf with room or
+  a copy of one clocks them, and not by the far read pins, 600 to 730 um
+  away, where R19 clocked them up to 0.042 ns after the closed slice's
+  latest register. On a tree that starts at a port (``clk`` and
+  ``clk_ring``), the ECO offers a register only the leaves whose closed
+  registers arrive at least 0.03 ns, or a quarter of the closed range if
+  that is less, before the latest closed register of that clock; the
+  arrivals are those of the closed slice at the slow corner on its own
+  extraction, without derates (``flow/eco_latency.tcl``, in a session of
+  its own). Without that rule, the new registers of ``u_detail`` joined the
+  latest leaves of ``clk`` and came up to 0.037 ns after the closed slice's
+  latest register at the slow corner in a trial.
+- ``model``, a trial: registers of every tree with at most 64 closed
+  registers, the ring's too, are placed so, and each register joins a leaf
+  or a copy by an estimate of its latency. The estimate starts from the
+  closed slice's clock arrivals at the slow corner on its own extraction
+  (``flow/eco_latency.tcl``, a session of its own) and adds each stage that
+  the ECO adds or loads from the Liberty tables, with the clock wire's
+  resistance and capacitance per um and an Elmore delay for the wire,
+  corrected by each original buffer's error against its real arrivals.
+  In the trials of run R20 it missed the closed range on the ring and on
+  the main tree.
+
+The log (``eco_change.log``) prints each new register's leaf buffer and its
+distance, and its latency on the global routes; ``reports/eco_clock.txt``
+gives the latency of each new register at every corner after extraction
+against the closed slice's models, with both levels' insertion delays.
 
 The ECO stitches its new ``clk`` registers into chains 0 to 3 so that their
 lengths differ by one flop at most, each where it adds the least wire in a

@@ -2,6 +2,7 @@
 """Cone copy of a functional ECO"""
 
 import argparse
+import itertools
 import json
 import os
 import random
@@ -12,6 +13,15 @@ from collections import defaultdict, deque
 CLOCK_PINS = {"flop": ["CLK"], "gate": ["CLK"], "latch": ["GATE_N", "GATE"], "macro": ["A_CLK"]}
 SEQUENTIAL = ("flop", "latch", "gate", "macro")
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?_reg$")
+# Registers of a clock tree up to which a new register of that tree is placed among them
+SMALL_TREE = 64
+# Part of the closed range that a register joining a closed leaf leaves free above its estimate
+# (ns): joins came out 0.02 to 0.06 ns later than estimated at the slow corner in a trial, where
+# a copy of the leaf beside the register keeps the leaf's latency
+JOIN_GUARD = 0.02
+# Part of the closed range (ns, at most a quarter of it) that the gated hook-up keeps free above
+# the leaves that it offers on a tree from a port
+LATE_GUARD = 0.03
 
 
 def fail(message):
@@ -90,6 +100,104 @@ def liberty_functions(path):
             if found and cell and pin and "IQ" not in found.group(1):
                 functions[cell][pin] = Function(found.group(1))
     return functions
+
+
+def liberty_timing(path):
+    """Input pin capacitances of every cell, and the rise delay and transition tables of the buffers"""
+    caps = defaultdict(dict)
+    tables = defaultdict(dict)
+    cell = pin = table = None
+    index = []
+    rows = []
+    in_values = False
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cell, pin, table = found.group(1), None, None
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                pin, table = found.group(1), None
+                continue
+            found = re.match(r"\s*capacitance\s*:\s*([-0-9.eE]+)", line)
+            if found and cell and pin:
+                caps[cell][pin] = float(found.group(1))
+                continue
+            if not (cell and cell.startswith("sg13g2_buf_") and pin == "X"):
+                continue
+            found = re.match(r"\s*(cell_rise|rise_transition)\s*\(", line)
+            if found:
+                table, index, rows, in_values = found.group(1), [], [], False
+                continue
+            if table is None:
+                continue
+            found = re.match(r'\s*index_[12]\s*\(\s*"([^"]*)"', line)
+            if found:
+                index.append([float(v) for v in found.group(1).split(",")])
+                continue
+            if re.match(r"\s*values\s*\(", line):
+                in_values = True
+            if in_values:
+                for text in re.findall(r'"([^"]*)"', line):
+                    rows.append([float(v) for v in text.split(",")])
+                if ");" in line:
+                    if len(index) != 2 or len(rows) != len(index[0]) or any(len(r) != len(index[1]) for r in rows):
+                        fail(f"unreadable {table} table of {cell} in {path}")
+                    tables[cell][table] = (index[0], index[1], rows)
+                    table, in_values = None, False
+    return caps, tables
+
+
+def lookup(table, slew, load):
+    """Bilinear interpolation of a Liberty table, extrapolated linearly at its edges"""
+    slews, loads, rows = table
+
+    def bracket(axis, value):
+        i = 0
+        while i < len(axis) - 2 and value > axis[i + 1]:
+            i += 1
+        return i, (value - axis[i]) / (axis[i + 1] - axis[i])
+
+    i, u = bracket(slews, slew)
+    j, v = bracket(loads, load)
+    low = rows[i][j] + (rows[i][j + 1] - rows[i][j]) * v
+    high = rows[i + 1][j] + (rows[i + 1][j + 1] - rows[i + 1][j]) * v
+    return low + (high - low) * u
+
+
+def spanning_length(points):
+    """Length of a rectilinear minimum spanning tree over points"""
+    if len(points) < 2:
+        return 0
+    left = {i: abs(points[i][0] - points[0][0]) + abs(points[i][1] - points[0][1]) for i in range(1, len(points))}
+    total = 0
+    while left:
+        nearest = min(left, key=left.get)
+        total += left.pop(nearest)
+        for i in left:
+            gap = abs(points[i][0] - points[nearest][0]) + abs(points[i][1] - points[nearest][1])
+            if gap < left[i]:
+                left[i] = gap
+    return total
+
+
+def read_latency(path):
+    """Clock arrivals of the closed slice's clock pins and the clock wire's values"""
+    arrival = {}
+    wire = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "A" and len(fields) == 4:
+                arrival[fields[1], fields[2]] = float(fields[3])
+            elif fields and fields[0] == "W" and len(fields) == 3:
+                wire = (float(fields[1]), float(fields[2]))
+            elif fields:
+                fail(f"unreadable line in {path}: {line.strip()}")
+    if wire is None or not arrival:
+        fail(f"{path} has no clock wire values or no arrival")
+    return {"arrival": arrival, "wire": wire}
 
 
 class Function:
@@ -302,6 +410,20 @@ class Database:
         del self.insts[inst]
         self.edits.append(("remove", inst))
 
+    def discard_new(self, inst):
+        """Take back a cell that the change added, with its output net and every edit of either"""
+        record = self.insts.pop(inst)
+        nets = set()
+        for pin, net in record["pins"].items():
+            self.nets[net]["pins"].discard((inst, pin))
+            if self.nets[net].get("new") and not self.nets[net]["pins"] and not self.nets[net]["ports"]:
+                nets.add(net)
+        for net in nets:
+            del self.nets[net]
+        self.added.remove(inst)
+        self.edits = [e for e in self.edits if not (e[1] == inst or (e[0] == "net" and e[1] in nets)
+                                                    or (e[0] == "connect" and e[3] in nets))]
+
     def remove_net(self, net):
         del self.nets[net]
         self.edits.append(("drop", net))
@@ -421,7 +543,7 @@ def match_registers(patterns, registers, nets):
 
 
 class Change:
-    def __init__(self, db, patched, settings, functions):
+    def __init__(self, db, patched, settings, functions, hookup, timing=None, latency=None):
         self.functions = functions
         self.db = db
         self.patched = patched
@@ -442,6 +564,17 @@ class Change:
         self.current = None
         self.cone_sizes = defaultdict(int)
         self.clocked = []
+        self.hookup = hookup
+        self.pinned = {}
+        self.caps, self.tables = timing or ({}, {})
+        self.arrival = dict(latency["arrival"]) if latency else {}
+        self.wire_r, self.wire_c = latency["wire"] if latency else (0.0, 0.0)
+        self.port_slew = 0.0186
+        self.gate_slew = 0.1
+        self.slews = {}
+        self.copy_of = {}
+        self.leaf_copy = {}
+        self.ranges = {}
 
     def source(self, net):
         return self.db.source(net, self.tie_hi)
@@ -866,16 +999,43 @@ class Change:
             fail("the new cells connect to no placed cell")
         start = (sum(p[0] for p in fixed) // len(fixed), sum(p[1] for p in fixed) // len(fixed))
         position = {inst: start for inst in new}
+
+        # A new register on a small clock tree (a gated tree, or the ring's clock) sits at the
+        # median of that tree's registers, where a leaf with room or a copy of one clocks it at
+        # their latency. R19's ECO placed the parity registers of each SRAM word by their far
+        # read pins, 600 to 730 um from their gated tree, and their clock arrived up to
+        # 0.042 ns after the closed slice's latest; those data paths had 1.57 ns of setup slack.
+        pinned = {}
+        by_inst = {inst: cell for cell, inst in self.new_cells.items()}
+        for inst in (new if self.hookup in ("gated", "model") else ()):
+            cell = by_inst.get(inst)
+            if cell is None or self.patched.kind(cell) != "flop":
+                continue
+            _, root = self.clock_root(cell)
+            driver = db.driver(root)
+            if self.hookup == "gated" and (driver is None or driver[0] == "port" or db.kind(driver[0]) != "gate"):
+                continue
+            points = [db.center(i) for net in self.tree(root) for i, _ in db.loads(net)
+                      if db.kind(i) == "flop" and not db.insts[i].get("new")]
+            if 0 < len(points) <= SMALL_TREE:
+                xs = sorted(p[0] for p in points)
+                ys = sorted(p[1] for p in points)
+                pinned[inst] = (xs[len(xs) // 2], ys[len(ys) // 2])
+        position.update(pinned)
+        if pinned:
+            report(f"{len(pinned)} new registers placed among the registers of their small clock trees")
         nets_of = defaultdict(list)
         for net, cells in members.items():
             for inst in cells:
                 nets_of[inst].append(net)
         for _ in range(200):
             for inst in sorted(new):
+                if inst in pinned:
+                    continue
                 x = y = total = 0.0
                 for net in nets_of[inst]:
                     cells = members[net]
-                    points = list(anchors.get(net, [])) + [position[c] for c in cells if c != inst]
+                    points = list(anchors.get(net, [])) + [position[c] for c in cells if c != inst and c not in pinned]
                     if not points or len(points) > 40:
                         continue
                     share = weight[inst, net]
@@ -888,6 +1048,45 @@ class Change:
             master = db.masters[db.insts[inst]["master"]]
             db.insts[inst]["x"] = int(x) - master["w"] // 2
             db.insts[inst]["y"] = int(y) - master["h"] // 2
+
+        self.pinned = pinned
+
+    def repeat_pinned(self):
+        """Repeat the data wire of each register placed among its clock tree's registers.
+        Such a register does not draw its cone, which stays by the cone's own pins (the read
+        pins for a parity register), and unbuffered, an XNOR drove that wire over 700 um at
+        1.47 ns of slew and missed setup by 1.26 ns on global routes, where the resizer found
+        no move."""
+        for inst in sorted(self.pinned):
+            self.repeat_input(inst, "D")
+
+    def repeat_input(self, inst, pin):
+        """Repeaters along a long wire into one pin: the first beside the wire's driver, which
+        may be a weak gate, and one every four times the trunk's buffer distance"""
+        db = self.db
+        net = db.insts[inst]["pins"].get(pin)
+        driver = db.driver(net) if net is not None else None
+        if driver is None:
+            return
+        start = (db.ports[driver[1]]["x"], db.ports[driver[1]]["y"]) if driver[0] == "port" else db.center(driver[0])
+        end = db.center(inst)
+        length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        count = -(-int(length) // int(4 * self.spacing)) if length > 2 * self.spacing else 0
+        master = self.settings["ECO_REPEATER"]
+        size = db.masters[master]
+        source = net
+        for step in range(1, count + 1):
+            share = (step - 1) / count
+            x = start[0] + round((end[0] - start[0]) * share) - size["w"] // 2
+            y = start[1] + round((end[1] - start[1]) * share) - size["h"] // 2
+            buffer = db.add_inst(self.new_name("eco_buf"), master, x, y)
+            output = db.add_net(self.new_name("eco_net"))
+            db.connect(buffer, "A", source)
+            db.connect(buffer, "X", output)
+            source = output
+        if count:
+            db.connect(inst, pin, source)
+            self.branches += count
 
     def fixed_points(self, net):
         db = self.db
@@ -1000,11 +1199,124 @@ class Change:
                         queue.append(output)
         return depth
 
+    # Clock delay model. The closed slice's arrivals at the slow corner are read from its
+    # own extraction; a buffer stage that the change adds or loads is estimated from the
+    # Liberty tables (delay and transition against input slew and load) with the clock
+    # wire's resistance and capacitance per um, and each original stage's estimate is
+    # calibrated by its loads' real arrivals, so that a copy's estimate errs as its
+    # original's does.
+    def pin_cap(self, inst, pin):
+        return self.caps.get(self.db.insts[inst]["master"], {}).get(pin, 0.0)
+
+    def tree_buffer(self, driver):
+        return (driver is not None and driver[0] != "port"
+                and self.db.insts[driver[0]]["master"] in self.tables)
+
+    def stage(self, master, slew, net, origin, extra=()):
+        """Delay from a buffer's input to each load of the net it drives, and the slew there"""
+        db = self.db
+        loads = [((inst, pin), db.point(inst, pin), self.pin_cap(inst, pin)) for inst, pin in sorted(db.loads(net))]
+        loads += list(extra)
+        points = [origin] + [point for _, point, _ in loads]
+        length = spanning_length(points) / db.dbu
+        load = sum(cap for _, _, cap in loads) + length * self.wire_c
+        delay = lookup(self.tables[master]["cell_rise"], slew, load)
+        out_slew = lookup(self.tables[master]["rise_transition"], slew, load)
+        result = {}
+        worst = 0.0
+        for key, point, cap in loads:
+            span = (abs(point[0] - origin[0]) + abs(point[1] - origin[1])) / db.dbu
+            elmore = self.wire_r * span * (self.wire_c * span / 2 + cap)
+            result[key] = delay + elmore
+            worst = max(worst, elmore)
+        return result, (out_slew ** 2 + (2.2 * worst) ** 2) ** 0.5
+
+    def input_slew(self, buffer):
+        """Estimated slew at a tree buffer's input, from the stages above it"""
+        if buffer in self.slews:
+            return self.slews[buffer]
+        db = self.db
+        driver = db.driver(db.insts[buffer]["pins"]["A"])
+        if driver is None or driver[0] == "port":
+            slew = self.port_slew
+        elif self.tree_buffer(driver):
+            upper = driver[0]
+            _, slew = self.stage(db.insts[upper]["master"], self.input_slew(upper), db.insts[upper]["pins"]["X"],
+                                 db.center(upper))
+        else:
+            slew = self.gate_slew
+        self.slews[buffer] = slew
+        return slew
+
+    def calibration(self, buffer):
+        """Mean of real less estimated arrival over a closed buffer's loads with a known arrival"""
+        db = self.db
+        start = self.arrival.get((buffer, "A"))
+        if start is None:
+            return None
+        delays, _ = self.stage(db.insts[buffer]["master"], self.input_slew(buffer), db.insts[buffer]["pins"]["X"],
+                               db.center(buffer))
+        errors = [self.arrival[key] - start - delay for key, delay in delays.items() if key in self.arrival]
+        return sum(errors) / len(errors) if errors else None
+
+    def closed_range(self, root):
+        port = self.clock_port(root)
+        if port not in self.ranges:
+            fail(f"no closed register of clock {port} has a known arrival")
+        low, high = self.ranges[port]
+        margin = min(0.01, 0.15 * (high - low))
+        return low + margin, high - margin
+
+    def leaf_arrival(self, net):
+        known = [self.arrival[key] for key in sorted(self.db.loads(net)) if key in self.arrival and self.db.kind(key[0]) == "flop"]
+        return sum(known) / len(known) if known else None
+
+    def join_estimate(self, net, inst, pin):
+        """Estimated arrival at a register that joins a leaf, and the shift of the leaf's other loads"""
+        db = self.db
+        driver = db.driver(net)
+        if not self.tree_buffer(driver) or (driver[0], "A") not in self.arrival:
+            return None
+        buffer = driver[0]
+        error = self.calibration(buffer)
+        if error is None:
+            return None
+        master, slew, origin = db.insts[buffer]["master"], self.input_slew(buffer), db.center(buffer)
+        before, _ = self.stage(master, slew, net, origin)
+        after, _ = self.stage(master, slew, net, origin, [((inst, pin), db.center(inst), self.pin_cap(inst, pin))])
+        estimate = self.arrival[buffer, "A"] + after[inst, pin] + error
+        shifts = {key: after[key] - before[key] for key in before}
+        return estimate, shifts
+
     def hook_clock(self, inst, pin, root):
+        """Clock a new register by the nearest leaf (release 1.1) or by the latency model"""
+        if self.hookup == "model":
+            return self.hook_clock_model(inst, pin, root)
+        return self.hook_clock_nearest(inst, pin, root)
+
+    def hook_clock_nearest(self, inst, pin, root):
         db = self.db
         depth = self.tree(root)
         leaves = [net for net in depth if any(db.kind(i) == "flop" for i, _ in db.loads(net))]
         point = db.center(inst)
+
+        # With the gated hook-up, a tree that starts at a port offers only leaves whose closed
+        # registers arrive early enough in the closed range of its clock to take more load: on
+        # the latest leaves of clk, new registers came 0.02 to 0.05 ns after the closed slice's
+        # latest at the slow corner in a trial
+        if self.hookup == "gated" and db.driver(root) is not None and db.driver(root)[0] == "port":
+            low, high = self.ranges[self.clock_port(root)]
+            limit = high - min(LATE_GUARD, 0.25 * (high - low))
+
+            def early(net):
+                driver = db.driver(net)[0]
+                original = self.copy_of.get(driver, driver)
+                arrival = self.leaf_arrival(db.insts[original]["pins"]["X"]) if original in db.insts else None
+                return arrival is not None and arrival <= limit
+
+            eligible = [net for net in leaves if early(net)]
+            if eligible:
+                leaves = eligible
 
         def distance(net):
             points = [db.center(i) for i, _ in db.loads(net) if db.kind(i) == "flop" and i != inst]
@@ -1016,7 +1328,7 @@ class Change:
         open_leaves = sorted((distance(net), net) for net in leaves if db.fanout(net) < self.limit)
         if open_leaves and open_leaves[0][0] <= self.spacing:
             db.connect(inst, pin, open_leaves[0][1])
-            self.clocked.append((inst, open_leaves[0][1], open_leaves[0][0], 0))
+            self.clocked.append((inst, pin, open_leaves[0][0], 0))
             return 0
 
         # Clone the nearest leaf's buffer on its own input net beside the register. Where that
@@ -1028,14 +1340,14 @@ class Change:
                 if clone is not None:
                     net, added = clone
                     db.connect(inst, pin, net)
-                    self.clocked.append((inst, net, gap, added))
+                    self.clocked.append((inst, pin, gap, added))
                     report(f"{added} tree buffers cloned from {plain(db.driver(leaf)[0])} for {plain(inst)}, "
                            f"its leaf {gap / db.dbu:.0f} um away")
                     return added
         # Join the nearest leaf with room where no branch has room for a copy
         if open_leaves:
             db.connect(inst, pin, open_leaves[0][1])
-            self.clocked.append((inst, open_leaves[0][1], open_leaves[0][0], 0))
+            self.clocked.append((inst, pin, open_leaves[0][0], 0))
             report(f"no branch of {plain(root)} has room for a copy beside {plain(inst)}, "
                    f"which joins a leaf {open_leaves[0][0] / db.dbu:.0f} um away")
             return 0
@@ -1099,21 +1411,340 @@ class Change:
             output = db.add_net(self.new_name("eco_clknet"), "CLOCK")
             db.connect(clone, "A", source)
             db.connect(clone, "X", output)
+            self.copy_of[clone] = self.copy_of.get(buffer, buffer)
             source = output
         return source, levels
+
+    def hook_clock_model(self, inst, pin, root):
+        db = self.db
+        depth = self.tree(root)
+        leaves = [net for net in depth if any(db.kind(i) == "flop" for i, _ in db.loads(net))]
+        point = db.center(inst)
+        low, high = self.closed_range(root)
+
+        def distance(net):
+            points = [db.center(i) for i, _ in db.loads(net) if db.kind(i) == "flop" and i != inst]
+            if not points:
+                points = db.net_points(net)
+            return min(abs(p[0] - point[0]) + abs(p[1] - point[1]) for p in points)
+
+        # Join the nearest leaf with room within the trunk's buffer distance, where the
+        # register's estimated arrival stays inside the closed range of its clock
+        for gap, net in sorted((distance(net), net) for net in leaves if db.fanout(net) < self.limit):
+            if gap > self.spacing:
+                break
+            found = self.join_estimate(net, inst, pin)
+            if found is None or not low <= found[0] <= high - JOIN_GUARD:
+                continue
+            estimate, shifts = found
+            db.connect(inst, pin, net)
+            for key, shift in shifts.items():
+                if key in self.arrival:
+                    self.arrival[key] += shift
+            self.arrival[inst, pin] = estimate
+            self.clocked.append((inst, pin, gap, 0))
+            return 0
+
+        # Otherwise copy a near leaf whose registers lie inside the range, nearest first
+        ranked = []
+        for net in leaves:
+            if db.driver(net)[0] in self.copy_of:
+                continue
+            arrival = self.leaf_arrival(net)
+            inside = arrival is not None and low <= arrival <= high
+            ranked.append((distance(net), net, inside))
+        nearest = min(gap for gap, _, _ in ranked)
+        ranked = sorted((not inside, gap, net) for gap, net, inside in ranked if gap <= nearest + 2 * self.spacing)
+        for _, gap, leaf in ranked:
+            clone = self.clone_branch_model(leaf, point)
+            if clone is not None:
+                net, added = clone
+                db.connect(inst, pin, net)
+                self.clocked.append((inst, pin, gap, added))
+                if added:
+                    report(f"{added} tree buffers copied from {plain(db.driver(leaf)[0])} for {plain(inst)}, "
+                           f"its leaf {gap / db.dbu:.0f} um away")
+                return added
+        fail(f"no leaf of the clock tree of {plain(root)} can be copied beside {plain(inst)}")
+
+    def clone_branch_model(self, leaf, point):
+        """A copy of a leaf's buffer beside a register, on the lowest net above with room"""
+        db = self.db
+
+        # A copy of this leaf's buffer that the change made already, with room, serves
+        driver = db.driver(leaf)
+        if not self.tree_buffer(driver):
+            return None
+        for copy, original in self.copy_of.items():
+            output = db.insts[copy]["pins"]["X"]
+            if original == driver[0] and self.leaf_copy.get(copy) and db.fanout(output) < self.limit:
+                center = db.center(copy)
+                if abs(center[0] - point[0]) + abs(center[1] - point[1]) <= self.spacing:
+                    return output, 0
+
+        # Climb to the lowest input net with room that a tree buffer or a port drives, or
+        # to a copy of its buffer that the change made already. A clock gate's own net is
+        # never taken: its weak output slowed a whole gated tree by 0.44 ns.
+        chain = []
+        net = leaf
+        source = None
+        while True:
+            driver = db.driver(net)
+            if not self.tree_buffer(driver):
+                return None
+            chain.append(driver[0])
+            above = db.insts[driver[0]]["pins"]["A"]
+            upper = db.driver(above)
+            if upper is None or not (upper[0] == "port" or self.tree_buffer(upper)):
+                return None
+            if db.fanout(above) < self.limit:
+                source = above
+                break
+            if upper[0] != "port":
+                copies = [c for c, o in self.copy_of.items() if o == upper[0]
+                          and db.fanout(db.insts[c]["pins"]["X"]) < self.limit]
+                if copies:
+                    source = db.insts[min(copies, key=lambda c: abs(db.center(c)[0] - point[0]) +
+                                          abs(db.center(c)[1] - point[1]))]["pins"]["X"]
+                    break
+            net = above
+
+        # Each copy above the leaf sits beside its original, so that the net it hangs on keeps
+        # its wire; the leaf's copy sits beside the register. Sizes are set once every
+        # register is clocked (size_copies).
+        for level, buffer in enumerate(reversed(chain)):
+            leaf_level = level == len(chain) - 1
+            x, y = point if leaf_level else db.center(buffer)
+            driver = db.driver(source)
+            if not leaf_level and driver is not None and driver[0] == "port":
+                # On a port's net a copy sits at the port: beside the original, at the far end
+                # of the port's wire, one buffer input slowed the ring's whole tree by 0.019 ns
+                x, y = db.ports[driver[1]]["x"], db.ports[driver[1]]["y"]
+            clone = db.add_inst(self.new_name("eco_clkbuf"), db.insts[buffer]["master"], x, y)
+            output = db.add_net(self.new_name("eco_clknet"), "CLOCK")
+            db.connect(clone, "A", source)
+            db.connect(clone, "X", output)
+            self.copy_of[clone] = buffer
+            self.leaf_copy[clone] = leaf_level
+            source = output
+        return source, len(chain)
+
+    def copy_stage(self, copy, start=None, slew=None):
+        """Estimated arrival at each load of a copy, and the slew there"""
+        db = self.db
+        original = self.copy_of[copy]
+        if start is None:
+            above = db.insts[copy]["pins"]["A"]
+            driver = db.driver(above)
+            if driver is not None and driver[0] == "port":
+                start, slew = 0.0, self.port_slew
+            elif above == db.insts[original]["pins"]["A"]:
+                start, slew = self.arrival[original, "A"], self.input_slew(original)
+            else:
+                upper = db.driver(above)[0]
+                starts, slew = self.copy_stage(upper)
+                start = starts[copy, "A"]
+        delays, out_slew = self.stage(db.insts[copy]["master"], slew, db.insts[copy]["pins"]["X"], db.center(copy))
+        error = self.calibration(original) or 0.0
+        return {key: start + delay + error for key, delay in delays.items()}, out_slew
+
+    def size_copies(self):
+        """Place each leaf copy among its registers, and choose the number of leaf copies below
+        each copy and every copy's size, to bring the registers into the closed range"""
+        db = self.db
+        if not self.copy_of:
+            return
+        sizes = [m for m in self.settings["CTS_BUFFERS"].split() if m in self.tables]
+        tops = sorted(c for c in self.copy_of if db.driver(db.insts[c]["pins"]["A"])[0] not in self.copy_of)
+        for top in tops:
+            window = self.closed_range(db.insts[top]["pins"]["A"])
+            parents = defaultdict(list)
+            for copy in [top] + self.copies_below(top):
+                driver = db.driver(db.insts[copy]["pins"]["A"])
+                if self.leaf_copy[copy] and driver[0] in self.copy_of:
+                    parents[driver[0]].append(copy)
+            if not parents:
+                self.center_copy(top)
+                self.search_sizes(top, window, sizes)
+            # A copy that drives a few leaf copies runs ahead of the closed buffer that drives
+            # eight, and the sizes step by tens of picoseconds: try each count of leaf copies,
+            # the registers shared evenly among them in order of place
+            for parent, siblings in sorted(parents.items()):
+                # Only a branch from a port, whose copy drives the wire from the port to the
+                # registers, gets the search: elsewhere the copies keep their registers
+                if db.driver(db.insts[parent]["pins"]["A"])[0] != "port":
+                    continue
+                registers = sorted(((db.center(i), i, p) for c in siblings
+                                    for i, p in db.loads(db.insts[c]["pins"]["X"]) if db.kind(i) == "flop"),
+                                   key=lambda t: (t[0], t[1]))
+                room = self.limit - (db.fanout(db.insts[parent]["pins"]["X"]) - len(siblings))
+                best = None
+                for count in range(-(-len(registers) // self.limit), min(room, len(registers)) + 1):
+                    siblings = self.set_siblings(parent, siblings, count, registers)
+                    value, combination = self.search_sizes(top, window, sizes)
+                    if best is None or value < best[0] - 1e-12:
+                        best = (value, count, combination)
+                siblings = self.set_siblings(parent, siblings, best[1], registers)
+                members = [c for c in [top] + self.copies_below(top) if not self.leaf_copy[c]]
+                for copy, master in zip(members, best[2]):
+                    db.insts[copy]["master"] = master
+            below = self.registers_below(top)
+            for copy, inst, pin in below:
+                self.arrival[inst, pin] = self.copy_stage(copy)[0][inst, pin]
+            members = [top] + self.copies_below(top)
+            arrivals = [self.arrival[inst, pin] for _, inst, pin in below]
+            report(f"clock: copies {' '.join(plain(c) + ' ' + db.insts[c]['master'][len('sg13g2_'):] for c in members)} "
+                   f"for {len(below)} registers at {min(arrivals):.3f} to {max(arrivals):.3f} ns, "
+                   f"range {window[0]:.3f} to {window[1]:.3f} ns")
+
+    def copies_below(self, top):
+        db = self.db
+        found = []
+        for inst, _ in db.loads(db.insts[top]["pins"]["X"]):
+            if inst in self.copy_of:
+                found += [inst] + self.copies_below(inst)
+        return sorted(found)
+
+    def registers_below(self, copy):
+        db = self.db
+        found = []
+        for inst, pin in sorted(db.loads(db.insts[copy]["pins"]["X"])):
+            if inst in self.copy_of:
+                found += self.registers_below(inst)
+            elif db.kind(inst) == "flop":
+                found.append((copy, inst, pin))
+        return found
+
+    def center_copy(self, copy):
+        db = self.db
+        points = [db.center(i) for i, _ in sorted(db.loads(db.insts[copy]["pins"]["X"]))]
+        if points and self.leaf_copy[copy]:
+            master = db.masters[db.insts[copy]["master"]]
+            db.insts[copy]["x"] = sum(p[0] for p in points) // len(points) - master["w"] // 2
+            db.insts[copy]["y"] = sum(p[1] for p in points) // len(points) - master["h"] // 2
+
+    def set_siblings(self, parent, siblings, count, registers):
+        """Make count leaf copies below a copy, and share its registers among them in order"""
+        db = self.db
+        siblings = list(siblings)
+        while len(siblings) < count:
+            first = siblings[0]
+            clone = db.add_inst(self.new_name("eco_clkbuf"), db.insts[first]["master"], db.insts[first]["x"],
+                                db.insts[first]["y"])
+            output = db.add_net(self.new_name("eco_clknet"), "CLOCK")
+            db.connect(clone, "A", db.insts[parent]["pins"]["X"])
+            db.connect(clone, "X", output)
+            self.copy_of[clone] = self.copy_of[first]
+            self.leaf_copy[clone] = True
+            siblings.append(clone)
+        while len(siblings) > count:
+            victim = siblings.pop()
+            for inst, pin in sorted(db.loads(db.insts[victim]["pins"]["X"])):
+                db.connect(inst, pin, db.insts[siblings[0]]["pins"]["X"])
+            db.discard_new(victim)
+            del self.copy_of[victim]
+            del self.leaf_copy[victim]
+        first = 0
+        for index, copy in enumerate(siblings):
+            share = len(registers) // count + (1 if index < len(registers) % count else 0)
+            for _, inst, pin in registers[first:first + share]:
+                db.connect(inst, pin, db.insts[copy]["pins"]["X"])
+            first += share
+        for copy in siblings:
+            self.center_copy(copy)
+        return siblings
+
+    def search_sizes(self, top, window, sizes):
+        """Sizes of a copy and the copies below it with the least cost: every combination where
+        they are few, since one size at a time stalls (a slower copy above only pays with faster
+        ones below), then three rounds of one size at a time"""
+        db = self.db
+        members = [c for c in [top] + self.copies_below(top) if not self.leaf_copy[c]]
+
+        def cost():
+            total = 0.0
+            for copy, inst, pin in self.registers_below(top):
+                arrival = self.copy_stage(copy)[0][inst, pin]
+                target = min(max(self.leaf_arrival_of(copy), window[0]), window[1])
+                outside = max(window[0] - arrival, arrival - window[1], 0.0)
+                total += 1000.0 * outside ** 2 + (arrival - target) ** 2
+            return total
+
+        best = (cost(), tuple(db.insts[c]["master"] for c in members))
+        if members and len(sizes) ** len(members) <= 729:
+            for combination in itertools.product(sizes, repeat=len(members)):
+                for copy, master in zip(members, combination):
+                    db.insts[copy]["master"] = master
+                value = cost()
+                if best is None or value < best[0] - 1e-12:
+                    best = (value, combination)
+            for copy, master in zip(members, best[1]):
+                db.insts[copy]["master"] = master
+        for _ in range(3):
+            for copy in reversed(members):
+                for master in sizes:
+                    previous = db.insts[copy]["master"]
+                    db.insts[copy]["master"] = master
+                    value = cost()
+                    if best is None or value < best[0] - 1e-12:
+                        best = (value, tuple(db.insts[c]["master"] for c in members))
+                    else:
+                        db.insts[copy]["master"] = previous
+        return best
+
+    def is_below(self, copy, top):
+        db = self.db
+        net = db.insts[copy]["pins"]["A"]
+        for _ in range(100):
+            driver = db.driver(net)
+            if driver is None or driver[0] == "port" or driver[0] not in self.copy_of:
+                return False
+            if driver[0] == top:
+                return True
+            net = db.insts[driver[0]]["pins"]["A"]
+        return False
+
+    def leaf_arrival_of(self, copy):
+        """Mean closed arrival at the registers of the leaf that a copy copies"""
+        original = self.copy_of[copy]
+        arrival = self.leaf_arrival(self.db.insts[original]["pins"]["X"])
+        return arrival if arrival is not None else 0.0
+
+    def closed_ranges(self):
+        """Range of the closed registers' arrivals of each clock"""
+        db = self.db
+        for (inst, pin), arrival in self.arrival.items():
+            if inst in db.insts and db.kind(inst) == "flop" and pin == "CLK":
+                port = self.clock_port(db.insts[inst]["pins"]["CLK"])
+                if port is not None:
+                    low, high = self.ranges.get(port, (arrival, arrival))
+                    self.ranges[port] = (min(low, arrival), max(high, arrival))
+        for port, (low, high) in sorted(self.ranges.items()):
+            report(f"clock: closed registers of {port} at {low:.3f} to {high:.3f} ns at the slow corner")
 
     def report_clocks(self):
         """Leaf buffer and distance of every register that the change clocked"""
         db = self.db
         farthest = 0
-        for inst, net, gap, added in self.clocked:
+        for inst, pin, gap, added in self.clocked:
+            net = db.insts[inst]["pins"][pin]
             leaf = db.driver(net)[0]
             a, b = db.center(inst), db.center(leaf)
             span = abs(a[0] - b[0]) + abs(a[1] - b[1])
             farthest = max(farthest, span)
-            how = f"cloned with {added} buffers from a leaf" if added else "joins the leaf"
-            report(f"clock: {plain(inst)} leaf {plain(leaf)} {span / db.dbu:.0f} um away, "
-                   f"{how} whose nearest flop is {gap / db.dbu:.0f} um away")
+            if self.hookup != "model":
+                how = f"cloned with {added} buffers from a leaf" if added else "joins the leaf"
+                report(f"clock: {plain(inst)} leaf {plain(leaf)} {span / db.dbu:.0f} um away, "
+                       f"{how} whose nearest flop is {gap / db.dbu:.0f} um away")
+                continue
+            if leaf in self.copy_of:
+                how = f"a copy of {plain(self.copy_of[leaf])} ({db.insts[leaf]['master']})"
+            else:
+                how = "a closed leaf"
+            estimate = self.arrival.get((inst, pin))
+            latency = f", estimated latency {estimate:.3f} ns at the slow corner" if estimate is not None else ""
+            report(f"clock: {plain(inst)} leaf {plain(leaf)} {span / db.dbu:.0f} um away, {how}, "
+                   f"nearest closed leaf register {gap / db.dbu:.0f} um away{latency}")
         if self.clocked:
             report(f"clock: {len(self.clocked)} registers clocked, at most {farthest / db.dbu:.0f} um from their leaf "
                    f"before legalization")
@@ -1286,13 +1917,15 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--latency")
+    parser.add_argument("--hookup", choices=("nearest", "gated", "model"), default="nearest")
     parser.add_argument("--top", default="tpg_slice")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     settings = {name: os.environ[name] for name in ("TIE_HI", "TIE_LO", "CTS_CLUSTER_SIZE", "CTS_CLUSTER_DIAMETER",
                                                     "CTS_BUF_DISTANCE",
                                                     "CTS_BUFFERS", "SCAN_FLOP_CELL", "FLOP_CELL", "DONT_USE",
-                                                    "CHANNEL_BUFFER")}
+                                                    "CHANNEL_BUFFER", "ECO_REPEATER")}
 
     # Read both netlists and the register list
     db = Database(args.database)
@@ -1317,7 +1950,14 @@ def main():
     report(f"{len(listed)} registers listed: {len(added)} new, {len(listed) - len(added)} changed; "
            f"{len(gone)} registers of the database left out of the patched netlist")
 
-    change = Change(db, patched, settings, liberty_functions(args.liberty))
+    if args.hookup in ("gated", "model"):
+        if not args.latency:
+            fail(f"the {args.hookup} hook-up needs --latency")
+        change = Change(db, patched, settings, liberty_functions(args.liberty), args.hookup,
+                        liberty_timing(args.liberty), read_latency(args.latency))
+        change.closed_ranges()
+    else:
+        change = Change(db, patched, settings, liberty_functions(args.liberty), args.hookup)
     report(f"{change.idle()} cells of the database drive nothing and are kept")
     change.seed()
     chains = change.chains()
@@ -1346,6 +1986,7 @@ def main():
     # Place, then connect to the nearest copies and ties
     change.place()
     ties = change.connect_requests()
+    change.repeat_pinned()
     report(f"{ties} tie cells for constant inputs")
 
     # Clock every new sequential cell, and every changed one whose clock moved
@@ -1361,6 +2002,9 @@ def main():
             pin, root = change.clock_root(cell)
             if db.insts[inst]["pins"].get(pin) not in change.tree(root):
                 leaf_buffers += change.hook_clock(inst, pin, root)
+    if args.hookup == "model":
+        change.size_copies()
+        leaf_buffers = len(change.copy_of)
     report(f"{leaf_buffers} buffers added to the clock trees")
     change.report_clocks()
 

@@ -84,9 +84,18 @@ close $handle
 set patched $build/synth.v
 exec env TMPDIR=/tmp yosys -q -l $work/yosys.log -p "[join [lmap lib $::env(LIB_SLOW) {list read_liberty -lib $lib}] {; }]; \
   read_verilog $patched; hierarchy -check -top $level; write_json $work/patched.json" >@ stdout
+# The clock hook-up of the new registers: nearest, as released in 1.1, or model, which first
+# times the closed slice's clock pins in a session of its own (see Late change in the
+# integration notes)
+set hookup [list --hookup $::env(ECO_CLOCK_HOOKUP)]
+if {$::env(ECO_CLOCK_HOOKUP) in {gated model}} {
+  exec env ECO_LATENCY_FILE=$work/latency.txt [info nameofexecutable] -no_init -no_splash -exit flow/eco_latency.tcl \
+    >@ stdout 2>@ stderr
+  lappend hookup --latency $work/latency.txt
+}
 exec python3 flow/eco_change.py --database $work/database.txt --patched $work/patched.json \
-  --registers $::env(ECO_REGISTERS) --liberty [lindex $::env(LIB_SLOW) 0] --edits $work/edits.txt --top $level \
-  >@ stdout 2>@ stderr
+  --registers $::env(ECO_REGISTERS) --liberty [lindex $::env(LIB_SLOW) 0] {*}$hookup \
+  --edits $work/edits.txt --top $level >@ stdout 2>@ stderr
 
 # Apply the edits
 proc find {kind name} {
@@ -285,6 +294,8 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_change_
 estimate_parasitics -global_routing
 report_corners eco_change_repair
 puts "$level: eco_change repair added or changed $repaired cells and reroutes [dict size $rewired] more nets"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $build/reports/eco_change_paths.rpt
 
 # Report the new registers' clock latency on the global routes, against one register of each closed leaf
 source flow/clock_latency.tcl

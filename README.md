@@ -19,6 +19,15 @@ clocks the late change's new flops from nearby copies of their tree's
 leaves, balances its scan chains, repairs the top's last slew misses in a
 second ECO round and writes the top's timing models from flat timing.
 
+**After R19**, the late change's ECO clocks its new flops by a new rule
+(`ECO_CLOCK_HOOKUP = gated`, see Late change in the integration notes):
+the parity registers of each SRAM word are placed among their gated
+tree's registers, and on the trees from the ports new flops go only to
+leaves that arrive early in the closed range. In a trial (`make eco-slice`
+on R19's closed databases) every one of the 59 new `clk` flops lay inside
+the closed slice's range at all three corners. Its release run, R20, has
+not ended at this commit; the figures below are R19's, of commit bc6ed07.
+
 **Status: signed off.** All four configurations give SIGNOFF PASS under
 the release bars: the closed slice, the closed top, the slice with the late
 change and the top reassembled with it. Flat timing of the closed levels and
