@@ -232,7 +232,7 @@ Results on the routed databases
 -------------------------------
 
 The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
-in the release run R19, inside ``make signoff`` (``make own-checks``). Flat
+in the release run R20, inside ``make signoff`` (``make own-checks``). Flat
 timing was also run on the top reassembled with the late change (``make
 check-flat-timing-eco``), and scan shift on the ECO'd slice and that top
 (``make check-scan-eco``).
@@ -248,7 +248,7 @@ scan shift, ECO'd slice          chains of 343, 344, 343, 343 and 73 flops, as l
 scan shift, late change top      chains of 2032, 2036, 2032, 2033 and 311 flops              pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
 flat timing                      ``func`` slow setup +0.072 ns, fast hold +0.041 ns           pass
-flat timing, late change         ``func`` slow setup +0.072 ns, fast hold +0.041 ns           pass
+flat timing, late change         ``func`` slow setup +0.071 ns, fast hold +0.041 ns           pass
 top models against flat timing   4,146 items at 3 corners, worst -0.0029 ns                  pass
 TopMetal2, ``tpg_top``           no gap under 5 µm beside a line wider than 5 µm             pass
 TopMetal2, ``tpg_slice``         no TopMetal2 line wider than 5 µm                           pass
@@ -261,7 +261,7 @@ those pins as hierarchical pins, which end no path. With the ``-to`` cut
 alone, R17c's flat timing failed on the hop into ``u_slice1`` (-0.121 ns).
 Shift mode passes at both corners, hold by 0.041 ns at the fast corner.
 
-Every fault target ran on R19's databases (``make own-checks-fault``) and
+Every fault target ran on R20's databases (``make own-checks-fault``) and
 rejected its faulty copy with the expected message, and so did
 ``check-scan-eco-fault`` at both levels and ``check-models-fault``. The target check's
 first faulty copy turns a slice to R0. A second faulty copy of the top

@@ -8,14 +8,15 @@ beats. You receive it as one hard block, ``tpg_top``, which contains four
 placements of the hardened slice ``tpg_slice``. Its function and ports are
 specified in *Tonale-TPG specification* and *Tonale-TPG interface*.
 
-The figures come from run R19, the release run of 1.1. R19 built both
-levels and the late change from a clean checkout of commit bc6ed07 with an
-empty build folder (``make signoff THREADS=8``), signed the four
-configurations off with ``--record`` and then with ``signoff run
---release``, and wrote the hand-off views from its databases of the late
-change (see Hand-off views). Where R19 repeated R18 exactly, as for the
-closed slice and the top's placement, pins and routes, figures of R18 are
-still named as such. A figure that rests on the abstract or timing model
+The figures come from run R20, the release run of 1.1 at commit 3bf8be8.
+R20 built both levels from a clean checkout with an empty build folder, and
+the late change with the clock hook-up of commit 3bf8be8 (``make signoff
+THREADS=8``), signed the four configurations off with ``--record`` and
+then with ``signoff run --release``, and wrote the hand-off views from its
+databases of the late change (see Hand-off views). R20 rebuilt the closed
+levels byte for byte as R19 (commit bc6ed07) did; where R19 or R18 repeated
+an earlier run exactly, as for the closed slice and the top's placement,
+pins and routes, figures of that earlier run are still named as such. A figure that rests on the abstract or timing model
 of a lower level, or on the typical corner alone, is called an estimate
 where it is given.
 
@@ -112,7 +113,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays below are read out of the Liberty files that ``make
-handoff`` wrote from R19's databases of the late change. The slice's are
+handoff`` wrote from R20's databases of the late change. The slice's are
 those of ``tpg_slice_CORNER.lib``, the ECO'd slice's models. The top's are
 those of ``tpg_top_CORNER.lib``, which is written from flat timing of the
 top with its four slices (see Timing models), so they run from the top's
@@ -123,16 +124,17 @@ clock pin, with no driving cell on the pin and without derates.
 ==================== ================ ================ ================
 Clock                Slow (ns)        Typical (ns)     Fast (ns)
 ==================== ================ ================ ================
-slice ``clk``        0.917 to 1.557   0.588 to 1.001   0.405 to 0.688
-slice ``clk_ring``   0.235 to 0.332   0.149 to 0.225   0.103 to 0.162
-top ``clk``          1.659 to 2.645   1.082 to 1.693   0.748 to 1.153
-top ``clk_ring``     1.105 to 1.220   0.709 to 0.815   0.490 to 0.573
+slice ``clk``        0.918 to 1.557   0.589 to 0.995   0.405 to 0.692
+slice ``clk_ring``   0.267 to 0.312   0.167 to 0.208   0.112 to 0.148
+top ``clk``          1.660 to 2.644   1.082 to 1.693   0.748 to 1.152
+top ``clk_ring``     1.101 to 1.219   0.709 to 0.783   0.486 to 0.540
 ==================== ================ ================ ================
 
 The ECO'd slice's insertion delays lie within 0.042 ns of the closed
 slice's (0.905 to 1.515 ns and 0.265 to 0.290 ns at the slow corner), to
-which the top's tree was balanced (see Late change). In R18 the ECO had
-taken the slice's ``clk`` to 2.038 ns at the slow corner. The top's own
+which the top's tree was balanced (see Late change); ``clk_ring`` within
+0.023 ns (R19: 0.042 ns). In R18 the ECO had taken the slice's ``clk`` to
+2.038 ns at the slow corner. The top's own
 registers see ``clk`` at up to 2.773 ns at the slow corner with the 5%
 derates (R18), and R18's sign-off of the top put the mean ``clk`` arrival
 at the top's port registers at 2.58 ns (slow), 1.64 ns (typical) and
@@ -354,17 +356,17 @@ flat timing on the databases of R18 and R19. The steepest output table rises by
 error, twice the check's load, and it stays a quarter of the 0.2 ns that
 the faulty copy moves.
 
-In ``make signoff`` of R19 every item of the three models lay within
+In ``make signoff`` of R20 every item of the three models lay within
 0.003 ns of flat timing (``model_check: PASS 4146 items at 3 corners
-within 0.05 ns, outputs at 0.010 pF``).
+within 0.05 ns, outputs at 0.010 pF``), as in R19.
 
 ========= ====== =============== =============== =========================
 Corner    Items  Setup and hold  Clock-tree      Clock-to-output, worst
                  worst           paths, worst
 ========= ====== =============== =============== =========================
-slow      1382   +0.00006 ns     0.00000 ns      -0.00290 ns
-typical   1382   -0.00001 ns     0.00000 ns      -0.00244 ns
-fast      1382   +0.00005 ns     0.00000 ns      -0.00145 ns
+slow      1382   -0.00001 ns     0.00000 ns      -0.00290 ns
+typical   1382   +0.00001 ns     0.00000 ns      -0.00244 ns
+fast      1382   +0.00001 ns     0.00000 ns      -0.00145 ns
 ========= ====== =============== =============== =========================
 
 Each corner has 1086 setup and hold items, 288 clock-to-output items and 8
@@ -373,9 +375,9 @@ Each flat session took 3.5 min on 4 threads beside the tops' sign-off runs.
 
 ``make check-models-fault`` copies the typical model with the rising
 ``max_clock_tree_path`` of ``clk`` 0.2 ns later, and requires the check of
-that corner to fail on exactly that item. In R19 it ended as follows::
+that corner to fail on exactly that item. In R20 it ended as follows::
 
-   model_check: FAIL typ max_tree clk rise model 1.89334 flat 1.69334 diff +0.20000
+   model_check: FAIL typ max_tree clk rise model 1.89309 flat 1.69309 diff +0.20000
    model_check: the faulty copy is rejected as expected
 
 The SDC of each mode is the flow's SDC as the timer reads it once the
@@ -408,10 +410,10 @@ straps.
 ============================ ============================= ================================
 Figure                       Value                         Source
 ============================ ============================= ================================
-slice power                  20.59 mW                      R19 sign-off of the slice with
+slice power                  20.54 mW                      R20 sign-off of the slice with
                                                            the late change (closed slice
                                                            19.64 mW)
-top power, slices included   113.5 mW (95 mA at 1.20 V)    R19 sign-off of the top with
+top power, slices included   113.3 mW (94 mA at 1.20 V)    R20 sign-off of the top with
                                                            the late change (closed top
                                                            109.6 mW)
 ============================ ============================= ================================
@@ -548,7 +550,7 @@ Chain    Flops per      Flops per      Top's flops  Flops in the   Flops in the
 4        46             73             19           203            311
 ======== ============== ============== ============ ============== ==============
 
-The lengths are those of R19. The global placement logs of both levels
+The lengths are those of R20, the same as R19's. The global placement logs of both levels
 print the closed lengths, and the late change's log of the slice
 (``eco_change.log``) prints each chain's length before and after the
 change. The ECO shares its new ``clk`` flops among chains 0 to 3 so that
@@ -557,7 +559,7 @@ chain 4. Every chain enters ``u_slice0`` from ``scan_in[k]``, passes
 slices 0 to 3 and then the top's flops, and ends on the top's lockup latch.
 
 The project's scan shift simulation (see Scan shift in *Tonale-TPG sign-off
-scripts*) ran in ``make signoff`` of R19 on the netlists of the ECO'd slice
+scripts*) ran in ``make signoff`` of R20 on the netlists of the ECO'd slice
 and of the top reassembled with it, and on the closed levels. Every chain
 passed, and every bit left ``scan_out[k]`` as many cycles after it entered
 as the chain has flops. Each chain was compared over twice its length plus
@@ -738,13 +740,13 @@ with ``-path u_sliceN``.
 Status of the views
 -------------------
 
-R19 is the release of 1.1, and the hand-off views are written from its
+R20 is the release run of 1.1, and the hand-off views are written from its
 databases with the late change. The release sign-off (``signoff run
 --release``) passed all four configurations (SIGNOFF PASS), with 30 checks
 for the closed slice, 31 for the slice with the late change, 31 for the
 closed top and 32 for the top with the late change.
 
-The following was run on the hand-off in R19, inside ``make signoff``:
+The following was run on the hand-off in R20, inside ``make signoff``:
 
 * ``make handoff`` from an empty folder. It wrote the 20 views and the
   manifest.
@@ -753,7 +755,8 @@ The following was run on the hand-off in R19, inside ``make signoff``:
 * The scan shift simulation of the late change at both levels, on the
   netlists of the released databases (see Scan).
 
-The following was run on R18's hand-off only, and not repeated in R19:
+The following was run on R18's hand-off only, and not repeated in R19 or
+R20:
 
 * A comparison of the hand-off slice views with the ECO'd slice's own
   files. The GDS, the netlist, the abstract and the slow and typical models

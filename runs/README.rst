@@ -43,6 +43,9 @@ R18    620568d   tpg_top     final     +0.040       0            +0.037     7 (2
 R19    bc6ed07   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R19    bc6ed07   slice ECO   final     +0.287       0            +0.062     0            0          273,856
 R19    bc6ed07   tpg_top     final     +0.040       0            +0.036     7 (2)        0          384,669
+R20    3bf8be8   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R20    3bf8be8   slice ECO   final     +0.165       0            +0.050     0            0          274,110
+R20    3bf8be8   tpg_top     final     +0.040       0            +0.036     7 (2)        0          384,669
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -73,11 +76,13 @@ Records of the runs that decided something:
 - ``r17_top_closure.rst``: the top routed with the flow slew limit, its ECO margin, and the late change built as an ECO of the closed slice (R17, R17c).
 - ``r18_release.rst``: the release run of 1.0, from a clean checkout: both levels, the late change and the reassembled top signed off (R18).
 - ``r19_release.rst``: the release run of 1.1: the late change's new flops clocked from copies of nearby leaves, balanced scan chains, the top's second ECO round for slew and its timing models from flat timing (R19).
+- ``r20_release.rst``: the release run of 1.1 with the gated clock hook-up of the late change's new flops, and the six trials that chose it (R20).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
 ``tpg_slice_place.png`` and ``tpg_top_place.png``; after routing, from R13
 (slice, the same layout as R15's) and R15's second ECO run (top):
 ``tpg_slice_route.png`` and ``tpg_top_route.png``. The released slice and
-top with the late change, from R19: ``tpg_slice_release.png`` and
-``tpg_top_release.png``.
+top with the late change: ``tpg_slice_release.png`` from R20 and
+``tpg_top_release.png`` from R19, whose picture R20 repeated byte for
+byte.

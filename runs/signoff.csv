@@ -24,20 +24,20 @@ tpg_slice_eco,bench_parity_counts_checked,52
 tpg_slice_eco,bench_parity_failing_reads,522
 tpg_slice_eco,bench_parity_zeroed_returns,522
 tpg_slice_eco,bench_void_checks,27
-tpg_slice_eco,cell_area_um2,273856
+tpg_slice_eco,cell_area_um2,274110
 tpg_slice_eco,core_area_um2,889903
 tpg_slice_eco,die_area_um2,906454
 tpg_slice_eco,excepted_endpoints,3030
 tpg_slice_eco,exceptions,10
-tpg_slice_eco,hold_slack_ns,0.062055
+tpg_slice_eco,hold_slack_ns,0.050421
 tpg_slice_eco,max_delays_ns,7.485
 tpg_slice_eco,parity_reads_not_zeroed,0
 tpg_slice_eco,period_ns,7.485
-tpg_slice_eco,power_mw,20.5896
-tpg_slice_eco,setup_slack_ns,0.286855
+tpg_slice_eco,power_mw,20.5438
+tpg_slice_eco,setup_slack_ns,0.16531
 tpg_slice_eco,synth_cells,16670
 tpg_slice_eco,timed_endpoints,9453
-tpg_slice_eco,wire_length_um,1.23981e+06
+tpg_slice_eco,wire_length_um,1.23891e+06
 tpg_top,bench_bank_wait_latency_cycles,26
 tpg_top,bench_crossings_per_kcycle,300
 tpg_top,bench_cycles,3393
@@ -68,12 +68,12 @@ tpg_top_eco,core_area_um2,5.25817e+06
 tpg_top_eco,die_area_um2,5.25817e+06
 tpg_top_eco,excepted_endpoints,5552
 tpg_top_eco,exceptions,13
-tpg_top_eco,hold_slack_ns,0.036188
+tpg_top_eco,hold_slack_ns,0.040544
 tpg_top_eco,max_delays_ns,7.485
 tpg_top_eco,parity_reads_not_zeroed,0
 tpg_top_eco,period_ns,7.485
-tpg_top_eco,power_mw,113.494
-tpg_top_eco,setup_slack_ns,0.039365
+tpg_top_eco,power_mw,113.31
+tpg_top_eco,setup_slack_ns,0.038726
 tpg_top_eco,synth_cells,16775
 tpg_top_eco,timed_endpoints,16860
 tpg_top_eco,wire_length_um,2.29895e+06

@@ -10,23 +10,19 @@ three crossings every ten cycles. The slice `tpg_slice` (six links, four
 late change adds a parity check to every detail read, zeroes the cells of a
 failing read and counts the failures per slice over the register ring.
 
-**Release 1.1** is commit bc6ed07, built and signed off in the release run
-R19 ([runs/r19_release.rst](runs/r19_release.rst)): `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
+**Release 1.1** is commit 3bf8be8, built and signed off in the release run
+R20 ([runs/r20_release.rst](runs/r20_release.rst)): `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout with an empty build
 folder, then `signoff run --release` on the four configurations of that
-build. Release 1.0 (commit 620568d, run R18) is the same closed design. 1.1
-clocks the late change's new flops from nearby copies of their tree's
-leaves, balances its scan chains, repairs the top's last slew misses in a
-second ECO round and writes the top's timing models from flat timing.
-
-**After R19**, the late change's ECO clocks its new flops by a new rule
-(`ECO_CLOCK_HOOKUP = gated`, see Late change in the integration notes):
-the parity registers of each SRAM word are placed among their gated
-tree's registers, and on the trees from the ports new flops go only to
-leaves that arrive early in the closed range. In a trial (`make eco-slice`
-on R19's closed databases) every one of the 59 new `clk` flops lay inside
-the closed slice's range at all three corners. Its release run, R20, has
-not ended at this commit; the figures below are R19's, of commit bc6ed07.
+build. The closed levels of that build were made at commit 4394d53 and the
+checkout then moved to 3bf8be8, which changes only the late change's ECO;
+the closed stages' stamps did not change, and both closed levels are byte
+for byte those of R19 (commit bc6ed07, the first release run of 1.1) and of
+R18 (release 1.0, commit 620568d). 1.1 clocks the late change's new flops
+from leaves near them (placing the parity registers among their gated
+tree's registers), balances its scan chains, repairs the top's last slew
+misses in a second ECO round and writes the top's timing models from flat
+timing.
 
 **Status: signed off.** All four configurations give SIGNOFF PASS under
 the release bars: the closed slice, the closed top, the slice with the late
@@ -35,10 +31,10 @@ of the reassembled top passes 8 of 8 checks, every own script passes
 (among them the scan shift of the late change at both levels and the
 comparison of the top's hand-off models with flat timing), and each of
 them rejects its faulty copy. `signoff/pending` holds no row. One aim of
-1.1 is not met: some of the late change's new flops lie up to 0.042 ns
-outside the closed slice's range of clock latency, although the slice's
-insertion delays stay within 0.05 ns of the closed slice's (see Open
-items).
+1.1 is not met: 22, 16 and 9 of the late change's 27 new `clk_ring` flops
+lie outside the closed slice's range of that clock's latency at the slow,
+typical and fast corners, by up to 0.022 ns late and 0.010 ns early, while
+all 59 new `clk` flops lie inside it at every corner (see Open items).
 
 | Configuration | Record run (`--record`) | Release run (`--release`) |
 | --- | --- | --- |
@@ -57,34 +53,36 @@ The record runs mark the record check not applicable, because they write
 release runs were started by hand, with the command of `make
 signoff-release`, as soon as each record run had ended, so that those of
 the slices and of the closed top ran beside the rest of `make signoff`,
-which took 203 minutes on 15 cores.
+which took 119 minutes on 15 cores after the closed levels' build (134
+minutes). R19 took 203 minutes for both.
 
-The closed slice rebuilt byte for byte as in R18. The top rebuilt to R18's
-layout up to its ECO stage, whose new second round, on the ECO's own
-extraction, resized the one buffer that left four pins of a 600 um net at
-1.20 to 1.22 ns of slew; no net of the top is over the flow's 1.0 ns limit
-now. The late change is a scripted ECO on the closed slice (`make
-eco-slice`). By sign-off's frozen check it adds 600 cells, removes 4,
-resizes 4 and moves 2, and keeps pins and outline. The top is reassembled
-on the changed slice's abstract (`make eco-top`).
+Both closed levels rebuilt byte for byte as in R19. The closed slice is
+R18's; the top is R18's layout up to its ECO stage, whose second round
+(since R19), on the ECO's own extraction, resized the one buffer that left
+four pins of a 600 um net at 1.20 to 1.22 ns of slew; no net of the top is
+over the flow's 1.0 ns limit. The late change is a scripted ECO on the
+closed slice (`make eco-slice`). By sign-off's frozen check it adds 604
+cells, removes 4, resizes 14 and moves 5 (R19: 600, 4, 4 and 2), and keeps
+pins and outline; the ECO'd slice's abstract is R19's byte for byte. The
+top is reassembled on the changed slice's abstract (`make eco-top`).
 
 **RTL freeze** holds since commit 55c924d. The late change is a patch in
 `eco/` that make applies to a copy in the build folder, so `make` still
 rebuilds the closed design.
 
-![tpg_top with the late change, release 1.1 (run R19)](runs/tpg_top_release.png)
+![tpg_top with the late change, release 1.1 (runs R19 and R20, the same picture)](runs/tpg_top_release.png)
 
 The picture shows the released top: the four slices as blocks, the strip of
 top logic between the two rows and the spine to the south pins.
 
 ## Targets
 
-Figures are sign-off's, from run R19 at commit bc6ed07, unless a row names
+Figures are sign-off's, from run R20 at commit 3bf8be8, unless a row names
 another source.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice +0.413 ns setup, +0.063 ns hold; slice with the late change +0.287 ns, +0.062 ns; closed top +0.040 ns, +0.036 ns; top with the late change +0.039 ns, +0.036 ns |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice +0.413 ns setup, +0.063 ns hold; slice with the late change +0.165 ns, +0.050 ns; closed top +0.040 ns, +0.036 ns; top with the late change +0.039 ns, +0.041 ns |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 (bench, test=workload) |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 (bench, test=workload) |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,415 synthesized, 15,148 without buffers and ties; 16,670 and 15,437 with the late change |
@@ -93,7 +91,7 @@ another source.
 | Slice outline | rectangular, near 2:1, frozen | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99; the late change keeps outline and pins |
 | Channels between slices without logic | at most 50 um | 39.84 um (own channel check) |
 | Static IR drop | 1.5% per level | slice 0.085%, top 0.184% |
-| Power, workload, typical corner | | slice 19.64 mW (20.59 mW with the late change), top with four slices 109.6 mW (113.5 mW with the late change), an estimate, because sign-off counts each slice with its own run's figure |
+| Power, workload, typical corner | | slice 19.64 mW (20.54 mW with the late change), top with four slices 109.6 mW (113.3 mW with the late change), an estimate, because sign-off counts each slice with its own run's figure |
 | Parity check | failing reads zeroed and counted | 522 failing reads injected, counted and zeroed, 52 counts and 27 void bits checked against the model; goals on these figures pass at both levels of the late change |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, slice with the late change 96.7% and 70%, top 86.7% and 85%, top with the late change 90% and 85% |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches at every configuration |
@@ -153,26 +151,34 @@ Other targets:
 
 ## Open items
 
-- The late change's new flops do not all lie within the closed slice's
-  range of their clock's latency. After extraction, 40, 39 and 22 of the
-  86 new flops' latencies lie outside it at the slow, typical and fast
-  corners, at most 0.042 ns late (the `word_odd` registers far from their
-  gated trees, and the ring's new registers) and 0.031 ns early (the
-  `clk_ring` synchronizer beside the port). The slice's insertion delays
-  stay within 0.05 ns of the closed slice's at every corner (+0.042 ns at
-  most), and sign-off and flat timing of the reassembled top pass
-  (`eco/tpg_slice/reports/eco_clock.txt` of R19).
-- The farthest new flop is 817 um from the buffer that drives its clock
-  (R18: 171 um by the same measure). A `word_odd` register lies 727 um from
-  the nearest register of its gated tree, and its copied leaf sits at the
-  tree's first net and drives the wire, because a copy beside the flops
-  made the slice's `clk` insertion delay 0.158 ns later than closed in a
-  trial, against 0.042 ns.
+- The late change's new `clk_ring` flops do not all lie within the closed
+  slice's range of that clock's latency (0.265 to 0.290 ns at the slow
+  corner). After extraction, 22, 16 and 9 of the 27 lie outside it at the
+  slow, typical and fast corners, at most 0.022 ns late (the count
+  synchronizer's first stages on a copied branch from the port, and ring
+  stages that joined closed leaves) and 0.010 ns early (the void
+  synchronizer at the typical and fast corners). All 59 new `clk` flops lie
+  inside the closed range at every corner, and the slice's insertion delays
+  stay within 0.05 ns of the closed slice's (`clk` +0.042 ns, `clk_ring`
+  +0.023 ns at most; `eco/tpg_slice/reports/eco_clock.txt` of R20). The
+  closed range is 0.025 ns wide, and the ring's root buffer has no room
+  left under the fanout limit, at the end of 310 um of port wire. So the
+  27 registers either join the 14 places on closed leaves, where each
+  join's wire (29 to 87 um in R20) takes the leaf up to 0.022 ns late, or
+  hang on a copied branch from the port's net, which the ECO reroutes: in
+  the trials that moved the closed ring registers by 0.015 to 0.027 ns at
+  the slow corner, and the registers on such a branch came 0.012 to
+  0.034 ns late (R20 and a trial). A branch that keeps the port's wiring, or a clock tuning step on
+  the ECO's extracted database, is not built.
+- The ECO'd slice's setup slack is +0.165 ns at sign-off (R19: +0.287 ns):
+  the parity registers now sit among their gated tree's registers, and
+  their data crosses up to 800 um of repeated wire from the SRAM read pins.
 - The slice's hand-off timing models are not compared with flat timing of
   the slice; `make check-models` covers the top's three models.
 - The top's power with the late change is an estimate, because sign-off
   counts each slice with its own run's figure.
 
-See [runs/r19_release.rst](runs/r19_release.rst) for the release run of 1.1,
+See [runs/r20_release.rst](runs/r20_release.rst) for the release run of 1.1,
+[runs/r19_release.rst](runs/r19_release.rst) for its first release run,
 [runs/r18_release.rst](runs/r18_release.rst) for that of 1.0 and
 [runs/README.rst](runs/README.rst) for the runs before them.
