@@ -66,6 +66,14 @@ on copies that drove spread registers after legalization, and 0.05 ns late
 on the 450 um wire from the port to the ring's registers, which the
 estimate puts on the clock wire's resistance; neither trial beat R19.
 
+A seventh trial, g, ran trial f's rule with one edit to the ECO's route
+step that is not in the flow: the 38 closed clock nets that the ECO loads
+kept their wires, and only the new connections were routed (0 router
+violations). It left 23, 12 and 9 new flops outside the range,
+``clk_ring`` at 0.261 to 0.310 ns at the slow corner, and the flow's final
+setup at -0.026 ns, so keeping the clock wiring did not bring the ring's
+new flops inside.
+
 Trials b and c repeated the parity registers' data wire with
 ``sg13g2_buf_4`` every 200 um; from trial d on, one ``sg13g2_buf_8`` sits
 beside the cone's output and one more every 400 um, and the global-route

@@ -168,8 +168,10 @@ Other targets:
   hang on a copied branch from the port's net, which the ECO reroutes: in
   the trials that moved the closed ring registers by 0.015 to 0.027 ns at
   the slow corner, and the registers on such a branch came 0.012 to
-  0.034 ns late (R20 and a trial). A branch that keeps the port's wiring, or a clock tuning step on
-  the ECO's extracted database, is not built.
+  0.034 ns late (R20 and a trial). Keeping the wires of the closed clock
+  nets that the ECO loads did not help in a trial (23, 12 and 9 outside).
+  A clock tuning step on the ECO's extracted database, which would resize
+  or move the new branches against their measured latency, is not built.
 - The ECO'd slice's setup slack is +0.165 ns at sign-off (R19: +0.287 ns):
   the parity registers now sit among their gated tree's registers, and
   their data crosses up to 800 um of repeated wire from the SRAM read pins.
