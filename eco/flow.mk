@@ -48,22 +48,28 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth.sha1
 	RTL_FILES="$$(printf '$(ECO_SLICE_SRC)/%s ' $$files)" $(ECO_SLICE) $(YOSYS) -c flow/synth.tcl 2>&1 | \
 	  $(call eco_progress,$(ECO_SLICE_DIR),synth)
 
-# Clock hook-up of the new registers: nearest (as in R19), gated, or model (a trial); see Late
-# change in the integration notes
-ECO_CLOCK_HOOKUP ?= gated
+# Clock hook-up of the new registers: nearest (as in R19), gated (as in R20), tuned, or model (a
+# trial); see Late change in the integration notes
+ECO_CLOCK_HOOKUP ?= tuned
 # Buffer that repeats the data wire of a new register placed among its clock tree's registers
 ECO_REPEATER ?= sg13g2_buf_8
-export ECO_CLOCK_HOOKUP ECO_REPEATER
+# Clock tuning after the ECO's route (1 on, 0 off): the copied buffers of the ring's clock
+# sized against their measured latency, with its candidate masters and rounds
+ECO_CLOCK_TUNE ?= 1
+ECO_TUNE_MASTERS ?= $(CTS_BUFFERS)
+ECO_TUNE_ROUNDS ?= 2
+export ECO_CLOCK_HOOKUP ECO_REPEATER ECO_CLOCK_TUNE ECO_TUNE_MASTERS ECO_TUNE_ROUNDS
 
 # Cone copy, placement, clock and scan hook-up and routing on a copy of the closed database
-ECO_CHANGE_SETTINGS := ECO_CLOCK_HOOKUP ECO_REPEATER SCAN_FLOP_CELL FLOP_CELL TIE_HI TIE_LO DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+ECO_CHANGE_SETTINGS := ECO_CLOCK_HOOKUP ECO_REPEATER ECO_CLOCK_TUNE ECO_TUNE_MASTERS ECO_TUNE_ROUNDS SCAN_FLOP_CELL FLOP_CELL TIE_HI TIE_LO DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
   CTS_BUFFERS CHANNEL_BUFFER ECO_SETUP_MARGIN TNS_END_PERCENT GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
   ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION MAX_ROUTING_LAYER SDC_MODE FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW \
   RC_SCALE_SLOW RC_SCALE_FAST
 
 $(ECO_SLICE_DIR)/route.sha1: $(ECO_SLICE_DIR)/synth.v FORCE
 	@echo "$(call settings,$(ECO_CHANGE_SETTINGS))" | flow/stamp.sh $@ $(ECO_SLICE_START) $(ECO_SLICE_ABSTRACT) $(ECO_SLICE_DIR)/synth.v \
-	  $(ECO_REGISTERS) flow/eco_change.tcl flow/eco_change.py flow/eco_latency.tcl flow/clock_latency.tcl $(ECO_CLOSED_MODELS) \
+	  $(ECO_REGISTERS) flow/eco_change.tcl flow/eco_change.py flow/eco_latency.tcl flow/eco_tune.tcl flow/eco_tune.py \
+	  flow/clock_latency.tcl $(ECO_CLOSED_MODELS) \
 	  $(ECO_CLOSED_VIEWS)/tpg_slice_slow.spef $(BACKEND_INPUTS)
 
 $(ECO_SLICE_DIR)/route.odb: $(ECO_SLICE_DIR)/route.sha1

@@ -575,6 +575,7 @@ class Change:
         self.copy_of = {}
         self.leaf_copy = {}
         self.ranges = {}
+        self.medians = {}
 
     def source(self, net):
         return self.db.source(net, self.tie_hi)
@@ -1007,13 +1008,13 @@ class Change:
         # 0.042 ns after the closed slice's latest; those data paths had 1.57 ns of setup slack.
         pinned = {}
         by_inst = {inst: cell for cell, inst in self.new_cells.items()}
-        for inst in (new if self.hookup in ("gated", "model") else ()):
+        for inst in (new if self.hookup in ("gated", "tuned", "model") else ()):
             cell = by_inst.get(inst)
             if cell is None or self.patched.kind(cell) != "flop":
                 continue
             _, root = self.clock_root(cell)
             driver = db.driver(root)
-            if self.hookup == "gated" and (driver is None or driver[0] == "port" or db.kind(driver[0]) != "gate"):
+            if self.hookup in ("gated", "tuned") and (driver is None or driver[0] == "port" or db.kind(driver[0]) != "gate"):
                 continue
             points = [db.center(i) for net in self.tree(root) for i, _ in db.loads(net)
                       if db.kind(i) == "flop" and not db.insts[i].get("new")]
@@ -1289,7 +1290,7 @@ class Change:
         return estimate, shifts
 
     def hook_clock(self, inst, pin, root):
-        """Clock a new register by the nearest leaf (release 1.1) or by the latency model"""
+        """Clock a new register by the nearest leaf (nearest, gated, tuned) or by the latency model"""
         if self.hookup == "model":
             return self.hook_clock_model(inst, pin, root)
         return self.hook_clock_nearest(inst, pin, root)
@@ -1304,7 +1305,7 @@ class Change:
         # registers arrive early enough in the closed range of its clock to take more load: on
         # the latest leaves of clk, new registers came 0.02 to 0.05 ns after the closed slice's
         # latest at the slow corner in a trial
-        if self.hookup == "gated" and db.driver(root) is not None and db.driver(root)[0] == "port":
+        if self.hookup in ("gated", "tuned") and db.driver(root) is not None and db.driver(root)[0] == "port":
             low, high = self.ranges[self.clock_port(root)]
             limit = high - min(LATE_GUARD, 0.25 * (high - low))
 
@@ -1318,14 +1319,39 @@ class Change:
             if eligible:
                 leaves = eligible
 
+        # With the tuned hook-up, new registers on a small tree from a port (the ring's clock)
+        # join no closed leaf: they hang on copies of its buffers, the top copy on the port's
+        # net at the median of the tree's new registers, so that its input wire from the port
+        # gives it a slow input transition at every corner as the port's wire gives the
+        # original, and the tuning step after routing sizes the copies against their measured
+        # latency. In trial f of R20, joins took the ring's new registers 0.01 to 0.02 ns after
+        # the closed range at the slow corner, and a copy beside the port, with no input wire,
+        # put its registers at 2.2 to 2.4 times their fast-corner latency at the slow corner,
+        # against 2.1 to 2.2 for the closed ring registers, so that no size could put them
+        # inside the closed range at both corners.
+        templates = leaves
+        tuned = self.new_median(root) if self.tuned_tree(root) else None
+        if tuned:
+            copies = [net for net in leaves if db.driver(net)[0] in self.copy_of]
+            templates = copies or leaves
+            leaves = copies
+
         def distance(net):
             points = [db.center(i) for i, _ in db.loads(net) if db.kind(i) == "flop" and i != inst]
             if not points:
                 points = db.net_points(net)
             return min(abs(p[0] - point[0]) + abs(p[1] - point[1]) for p in points)
 
-        # Join the nearest leaf with room within the trunk's buffer distance
-        open_leaves = sorted((distance(net), net) for net in leaves if db.fanout(net) < self.limit)
+        # Join the nearest leaf with room within the trunk's buffer distance. On a tuned tree, the
+        # copied leaves share the new registers within that distance evenly (nine registers take
+        # five and four, not eight and one, whose lone register came early at every corner)
+        limit = self.limit
+        if tuned:
+            near = sum(1 for cell, other in self.new_cells.items()
+                       if self.patched.kind(cell) in SEQUENTIAL and self.clock_root(cell)[1] == root
+                       and abs(db.center(other)[0] - point[0]) + abs(db.center(other)[1] - point[1]) <= self.spacing)
+            limit = -(-near // -(-near // self.limit)) if near else self.limit
+        open_leaves = sorted((distance(net), net) for net in leaves if db.fanout(net) < limit)
         if open_leaves and open_leaves[0][0] <= self.spacing:
             db.connect(inst, pin, open_leaves[0][1])
             self.clocked.append((inst, pin, open_leaves[0][0], 0))
@@ -1335,8 +1361,8 @@ class Change:
         # net is full or far, its parents are cloned too, spread from the first input net with
         # room to the register, so that the register keeps the leaf's depth and wire lengths.
         for spaced in (True, False):
-            for gap, leaf in sorted((distance(net), net) for net in leaves):
-                clone = self.clone_branch(leaf, point, spaced)
+            for gap, leaf in sorted((distance(net), net) for net in templates):
+                clone = self.clone_branch(leaf, point, spaced, tuned)
                 if clone is not None:
                     net, added = clone
                     db.connect(inst, pin, net)
@@ -1353,7 +1379,72 @@ class Change:
             return 0
         fail(f"no leaf of the clock tree of {plain(root)} can be cloned beside {plain(inst)}")
 
-    def clone_branch(self, leaf, point, spaced):
+    def center_tuned_leaves(self):
+        """With the tuned hook-up, move each copied leaf of a small port tree to the mean of its
+        registers, which were hooked up one by one beside the first"""
+        db = self.db
+        moved = 0
+        for root in sorted(self.medians):
+            for net in sorted(self.tree(root)):
+                driver = db.driver(net)
+                loads = sorted(db.loads(net))
+                if driver is None or driver[0] not in self.copy_of or not loads:
+                    continue
+                if any(db.kind(i) != "flop" for i, _ in loads):
+                    continue
+                points = [db.center(i) for i, _ in loads]
+                master = db.masters[db.insts[driver[0]]["master"]]
+                db.insts[driver[0]]["x"] = sum(p[0] for p in points) // len(points) - master["w"] // 2
+                db.insts[driver[0]]["y"] = sum(p[1] for p in points) // len(points) - master["h"] // 2
+                moved += 1
+        if moved:
+            report(f"clock: {moved} copied leaves of small trees from a port moved to the mean of their registers")
+
+    def new_median(self, root):
+        """Median point of the new registers that a clock root drives in the patched netlist"""
+        if root not in self.medians:
+            points = []
+            for cell, inst in self.new_cells.items():
+                if self.patched.kind(cell) in SEQUENTIAL and self.clock_root(cell)[1] == root:
+                    points.append(self.db.center(inst))
+            xs = sorted(p[0] for p in points)
+            ys = sorted(p[1] for p in points)
+            self.medians[root] = (xs[len(xs) // 2], ys[len(ys) // 2])
+        return self.medians[root]
+
+    def small_port_tree(self, root):
+        """A tree from a port with at most SMALL_TREE closed registers (the ring's clock)"""
+        db = self.db
+        if db.driver(root) is None or db.driver(root)[0] != "port":
+            return False
+        closed = sum(1 for net in self.tree(root) for i, _ in db.loads(net)
+                     if db.kind(i) == "flop" and not db.insts[i].get("new"))
+        return 0 < closed <= SMALL_TREE
+
+    def tuned_tree(self, root):
+        """A small tree from a port under the tuned hook-up"""
+        return self.hookup == "tuned" and self.small_port_tree(root)
+
+    def write_tune(self, path, roots):
+        """Buffers and registers of the trees that the tuning step sizes: 'B buffer' for each copy,
+        'N register clock' for each new register and 'C register clock' for each closed one"""
+        db = self.db
+        lines = []
+        for root in sorted(roots):
+            clock = self.clock_port(root)
+            for net in sorted(self.tree(root)):
+                driver = db.driver(net)
+                if driver is not None and driver[0] in self.copy_of:
+                    lines.append(f"B {driver[0]}")
+                for inst, _ in sorted(db.loads(net)):
+                    if db.kind(inst) == "flop":
+                        lines.append(f"{'N' if db.insts[inst].get('new') else 'C'} {inst} {clock}")
+        with open(path, "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+        report(f"clock: {sum(1 for l in lines if l[0] == 'B')} buffers and {sum(1 for l in lines if l[0] != 'B')} "
+               f"registers on {len(roots)} trees for the tuning step")
+
+    def clone_branch(self, leaf, point, spaced, tuned=None):
         """Copies of the buffers above a leaf net, from the lowest input net with room"""
         db = self.db
 
@@ -1375,10 +1466,12 @@ class Change:
                 break
             chain.append(driver[0])
             attach = min(db.net_points(source), key=lambda p: abs(p[0] - point[0]) + abs(p[1] - point[1]))
+            if tuned and upper[0] == "port":
+                attach = tuned
             span = abs(attach[0] - point[0]) + abs(attach[1] - point[1])
             if db.fanout(source) < self.limit:
                 best = (len(chain), source, attach, span)
-                if not spaced or span <= self.spacing * len(chain):
+                if not spaced or tuned or span <= self.spacing * len(chain):
                     break
             net = source
         if best is None:
@@ -1397,10 +1490,12 @@ class Change:
         far = span > self.reach * levels
         sizes = self.settings["CTS_BUFFERS"].split()
         for level, buffer in enumerate(reversed(chain), start=1):
-            share = (level - 1) / (levels - 1) if levels > 1 else (0.0 if far else 1.0)
+            share = (level - 1) / (levels - 1) if levels > 1 else (0.0 if far and not tuned else 1.0)
             x = attach[0] + round((point[0] - attach[0]) * share)
             y = attach[1] + round((point[1] - attach[1]) * share)
-            if level < levels:
+            if tuned:
+                master = db.insts[buffer]["master"]
+            elif level < levels:
                 segment = span / (levels - 1)
                 master = sizes[0] if segment <= self.spacing else sizes[1] if segment <= 4 * self.spacing else sizes[-1]
             elif levels == 1 and far:
@@ -1918,8 +2013,10 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--latency")
-    parser.add_argument("--hookup", choices=("nearest", "gated", "model"), default="nearest")
+    parser.add_argument("--hookup", choices=("nearest", "gated", "tuned", "model"), default="nearest")
     parser.add_argument("--top", default="tpg_slice")
+    parser.add_argument("--tune", help="where to list the copied buffers and the registers of the small trees "
+                        "from a port, for the tuning step")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     settings = {name: os.environ[name] for name in ("TIE_HI", "TIE_LO", "CTS_CLUSTER_SIZE", "CTS_CLUSTER_DIAMETER",
@@ -1950,7 +2047,7 @@ def main():
     report(f"{len(listed)} registers listed: {len(added)} new, {len(listed) - len(added)} changed; "
            f"{len(gone)} registers of the database left out of the patched netlist")
 
-    if args.hookup in ("gated", "model"):
+    if args.hookup in ("gated", "tuned", "model"):
         if not args.latency:
             fail(f"the {args.hookup} hook-up needs --latency")
         change = Change(db, patched, settings, liberty_functions(args.liberty), args.hookup,
@@ -2005,8 +2102,17 @@ def main():
     if args.hookup == "model":
         change.size_copies()
         leaf_buffers = len(change.copy_of)
+    change.center_tuned_leaves()
     report(f"{leaf_buffers} buffers added to the clock trees")
     change.report_clocks()
+    if args.tune:
+        roots = set()
+        for cell in change.new_cells:
+            if patched.kind(cell) in SEQUENTIAL:
+                _, root = change.clock_root(cell)
+                if change.small_port_tree(root):
+                    roots.add(root)
+        change.write_tune(args.tune, roots)
 
     # Enable and stitch the new scan flops, each synchronizer's stages together
     scan_enable = db.ports["scan_en"]["net"]

@@ -84,14 +84,18 @@ close $handle
 set patched $build/synth.v
 exec env TMPDIR=/tmp yosys -q -l $work/yosys.log -p "[join [lmap lib $::env(LIB_SLOW) {list read_liberty -lib $lib}] {; }]; \
   read_verilog $patched; hierarchy -check -top $level; write_json $work/patched.json" >@ stdout
-# The clock hook-up of the new registers: nearest, as released in 1.1, or model, which first
-# times the closed slice's clock pins in a session of its own (see Late change in the
+# The clock hook-up of the new registers (ECO_CLOCK_HOOKUP): nearest, gated, tuned or model; all
+# but nearest first time the closed slice's clock pins in a session of its own, and the tuned
+# hook-up and the tuning step (ECO_CLOCK_TUNE) list the trees to tune (see Late change in the
 # integration notes)
 set hookup [list --hookup $::env(ECO_CLOCK_HOOKUP)]
-if {$::env(ECO_CLOCK_HOOKUP) in {gated model}} {
+if {$::env(ECO_CLOCK_HOOKUP) in {gated tuned model}} {
   exec env ECO_LATENCY_FILE=$work/latency.txt [info nameofexecutable] -no_init -no_splash -exit flow/eco_latency.tcl \
     >@ stdout 2>@ stderr
   lappend hookup --latency $work/latency.txt
+}
+if {$::env(ECO_CLOCK_TUNE) || $::env(ECO_CLOCK_HOOKUP) eq "tuned"} {
+  lappend hookup --tune $work/tune.txt
 }
 exec python3 flow/eco_change.py --database $work/database.txt --patched $work/patched.json \
   --registers $::env(ECO_REGISTERS) --liberty [lindex $::env(LIB_SLOW) 0] {*}$hookup \
@@ -225,6 +229,57 @@ if {[dict size $created] > 0} {
     [expr {$total / [dict size $created]}] $farthest $farthest_name]
 }
 
+# With the tuned hook-up, each copied leaf of a small tree from a port moves to the mean of
+# its registers as legalized, since legalization spreads a crowded group of new registers
+# far from the places that the hook-up planned (up to 140 um for the ring's count
+# synchronizer in a trial, whose leaf then drove 0.128 pF), and the copies are legalized again
+proc tune_buffers {} {
+  set names {}
+  if {[file exists $::work/tune.txt]} {
+    set handle [open $::work/tune.txt]
+    while {[gets $handle line] >= 0} {
+      if {[lindex $line 0] eq "B"} {
+        lappend names [lindex [split $line " "] 1]
+      }
+    }
+    close $handle
+  }
+  return $names
+}
+if {$::env(ECO_CLOCK_HOOKUP) eq "tuned"} {
+  set centred 0
+  foreach name [tune_buffers] {
+    set inst [find Inst $name]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![regexp {^sg13g2_s?df} [[$load getMaster] getName]]} {
+        set count -1
+        break
+      }
+      set box [$load getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {$count > 0} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr centred
+    }
+  }
+  if {$centred > 0} {
+    puts "$level: eco_change moves $centred copied leaves of small trees from a port to the mean of their registers"
+    legalize
+  }
+}
+
 # Remove the wires of every net whose pins changed, then route them globally
 dict for {name flag} $touched {
   set wire [[find Net $name] getWire]
@@ -312,24 +367,156 @@ foreach corner {slow fast} {
 report_new_clocks $registers $ranges eco_change $build/reports/eco_change_clock.rpt
 
 # Route in detail, then repair antennas as the route stage does
-set step [clock seconds]
-file delete -force $build/reports/route_drc.rpt
-set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/eco_change_maze.log \
-  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-# Fenced only for the detailed router: in the global router the fences took
-# capacity from the edge's gcells, and closed nets there were rerouted
-fence_routes
-detailed_route {*}$route_args
-set rounds 0
-while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
-  puts "$level: eco_change $antennas antenna nets after routing, repair round [incr rounds]"
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
-  global_connect
+proc route_in_detail {what} {
+  set step [clock seconds]
+  file delete -force $::build/reports/route_drc.rpt
+  set route_args [list -output_drc $::build/reports/route_drc.rpt -output_maze $::build/logs/eco_change_maze.log \
+    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+  # Fenced only for the detailed router: in the global router the fences took
+  # capacity from the edge's gcells, and closed nets there were rerouted
+  fence_routes
   detailed_route {*}$route_args
+  set rounds 0
+  while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
+    puts "$::level: eco_change $antennas antenna nets after routing, repair round [incr rounds]"
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    global_connect
+    detailed_route {*}$route_args
+  }
+  unfence_routes
+  elapsed $step "eco_change $what"
+  if {![design_is_routed]} {
+    error "eco_change: some nets are not routed"
+  }
+  return $antennas
 }
-elapsed $step "eco_change detailed route"
-if {![design_is_routed]} {
-  error "eco_change: some nets are not routed"
+set antennas [route_in_detail "detailed route"]
+
+# Clock tuning (ECO_CLOCK_TUNE): the copied buffers of the ring's clock are sized against
+# their registers' latency, timed on this routed database at each corner as the timing models
+# are (flow/eco_tune.tcl, one session a corner), so that the new registers lie inside the
+# closed slice's range at every corner. Each round times every single swap, searches every
+# set of masters by the sum of their changes, times the best sets together, takes the best
+# timed set, and routes its buffers' nets again (flow/eco_tune.py).
+proc tune_sessions {name singles trials} {
+  set threads [expr {max(1, $::env(THREADS) / 3)}]
+  set script {}
+  foreach corner {slow typ fast} {
+    append script "env CORNER=$corner THREADS=$threads ECO_TUNE_DB=$::work/tune.odb \
+      ECO_TUNE_OUTPUT=$::work/tune_${name}_$corner.txt ECO_TUNE_REGISTERS=$::work/tune_registers.txt \
+      ECO_TUNE_BUFFERS=$::work/tune_buffers.txt ECO_TUNE_MASTERS='$singles' ECO_TUNE_TRIALS='$trials' \
+      [info nameofexecutable] -no_init -no_splash -exit flow/eco_tune.tcl > $::build/logs/eco_tune_${name}_$corner.log 2>&1 &
+      pid_$corner=\$!\n"
+  }
+  append script "status=0; for p in \$pid_slow \$pid_typ \$pid_fast; do wait \$p || status=1; done; exit \$status\n"
+  if {[catch {exec sh -c $script} message]} {
+    error "eco_tune: a timing session failed ($message); see $::build/logs/eco_tune_${name}_*.log"
+  }
+  return [lmap corner {slow typ fast} {file join $::work tune_${name}_$corner.txt}]
+}
+
+proc tune_masters {buffers} {
+  set handle [open $::work/tune_masters.txt w]
+  foreach name $buffers {
+    puts $handle "$name [[[find Inst $name] getMaster] getName]"
+  }
+  close $handle
+}
+
+if {$::env(ECO_CLOCK_TUNE)} {
+  set buffers [tune_buffers]
+  set registers {}
+  set handle [open $work/tune.txt]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] in {N C}} {
+      lappend registers [lindex [split $line " "] 1]
+    }
+  }
+  close $handle
+  foreach {file names} [list tune_buffers.txt $buffers tune_registers.txt $registers] {
+    set handle [open $work/$file w]
+    puts $handle [join $names "\n"]
+    close $handle
+  }
+  set tune_python [list python3 flow/eco_tune.py --list $work/tune.txt --masters $work/tune_masters.txt \
+    --candidates $::env(ECO_TUNE_MASTERS)]
+  set tuned_rounds 0
+  for {set round 1} {$round <= $::env(ECO_TUNE_ROUNDS)} {incr round} {
+    write_db $work/tune.odb
+    tune_masters $buffers
+    set tables [tune_sessions single $::env(ECO_TUNE_MASTERS) ""]
+    exec {*}$tune_python choose --tables {*}$tables --output $work/tune_trials.txt >@ stdout 2>@ stderr
+    set tables [tune_sessions joint "" $work/tune_trials.txt]
+    exec {*}$tune_python pick --tables {*}$tables --output $work/tune_choice.txt >@ stdout 2>@ stderr
+    set choice {}
+    set handle [open $work/tune_choice.txt]
+    while {[gets $handle line] >= 0} {
+      if {[llength $line] == 2} {
+        lappend choice [lindex [split $line " "] 0] [lindex [split $line " "] 1]
+      }
+    }
+    close $handle
+    if {[llength $choice] == 0} {
+      puts "$level: eco_tune round $round keeps the masters as routed"
+      break
+    }
+
+    # Swap the masters, legalize the swapped buffers alone, and route their nets again
+    incr tuned_rounds
+    global_route -start_incremental
+    set moved {}
+    foreach inst [$block getInsts] {
+      dict set moved [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+    }
+    foreach {name master} $choice {
+      set inst [find Inst $name]
+      puts "$level: eco_tune round $round sizes $name from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [$db findMaster $master]
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $choice [$inst getName]] == 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    if {[set violations [check_placement -verbose]] > 0} {
+      error "eco_tune: $violations placement violations"
+    }
+    global_connect
+    set rewired {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $choice $name] && [lindex [dict get $moved $name] 1] eq [$inst getLocation]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set rewired [$net getName] 1
+        }
+      }
+    }
+    # No congestion report file here: in a trial that gave one, the file was not written, and one
+    # of this step's timing tables was found overwritten by a congestion report at that time
+    global_route -end_incremental
+    puts "$level: eco_tune round $round reroutes [dict size $rewired] nets"
+    set antennas [route_in_detail "tuning round $round route"]
+  }
+
+  # Time the registers once more as routed, and print each new register's latency
+  if {$tuned_rounds > 0} {
+    write_db $work/tune.odb
+    tune_masters $buffers
+    set tables [tune_sessions final "" ""]
+    exec {*}$tune_python pick --tables {*}$tables --output $work/tune_final.txt >@ stdout 2>@ stderr
+  }
+  file delete $work/tune.odb
 }
 
 # Leave the router's last violations to the timing ECO, which reroutes their nets
@@ -342,6 +529,5 @@ foreach {key value} [list fill_removed $fill cells_created [dict size $created] 
   puts $handle "$key $value"
 }
 close $handle
-unfence_routes
 save_stage route
 elapsed $start eco_change
