@@ -598,7 +598,7 @@ byte for byte.
 
 The ECO clocks each new register from a leaf buffer of its own clock's
 tree (``flow/eco_change.py``). ``ECO_CLOCK_HOOKUP`` selects how; ``gated``
-is the default:
+is the default, as released in R20:
 
 - ``nearest``, as in R19: a register joins the nearest leaf net that has
   room under the fanout limit of 8 within 100 um, the tree's buffer
@@ -627,6 +627,26 @@ is the default:
   its own). Without that rule, the new registers of ``u_detail`` joined the
   latest leaves of ``clk`` and came up to 0.037 ns after the closed slice's
   latest register at the slow corner in a trial.
+- ``tuned``, a trial with the tuning step below: as ``gated``, except on a
+  small tree from a port, one with at
+  most 64 closed registers (``clk_ring``, 46 registers). Its new registers
+  join no closed leaf. They hang on copies of the tree's buffers: the top
+  copy on the port's net at the median of the tree's new registers, and
+  copied leaves that share the new registers within the tree's buffer
+  distance evenly (the ring's nine new stages take five and four) and
+  that move to the mean of their registers once these are legalized,
+  since legalization spread the ring's crowded new registers up to 140 um
+  from their planned places in a trial. Every copy keeps its original's
+  master, and the tuning step below sizes them. The reasons come from the
+  trials recorded in ``runs/r21_trials.rst``: a copy beside the port has
+  no input wire, and its registers' latency at the slow corner was 2.2 to
+  2.4 times that at the fast, against 2.1 to 2.2 for the closed ring
+  registers, whose root buffer takes its input transition from 310 um of
+  port wire, nearly equal at both corners (0.026 and 0.019 ns in R20); a
+  copy beside the closed root buffer gave the closed ratio but loaded the
+  end of the port's wire, and its registers came up to 0.037 ns after the
+  closed range at the slow corner; and where the port's net was routed
+  again, the earliest ring register came 0.017 ns later at the slow corner.
 - ``model``, a trial: registers of every tree with at most 64 closed
   registers, the ring's too, are placed so, and each register joins a leaf
   or a copy by an estimate of its latency. The estimate starts from the
@@ -638,10 +658,33 @@ is the default:
   In the trials of run R20 it missed the closed range on the ring and on
   the main tree.
 
+After the ECO's detailed route, the tuning step (``ECO_CLOCK_TUNE``, 0 by
+default, 1 to run it) sizes the copied buffers of each small tree from a port against
+their registers' measured latency. ``flow/eco_tune.tcl`` extracts the
+routed database at one corner as the timing models are written and times
+the tree's registers without derates, one session a corner: as routed,
+then with each copy given each master of ``ECO_TUNE_MASTERS``
+(``CTS_BUFFERS`` by default) in turn. A master swap keeps the extracted
+wires, so every trial is timed on the routed parasitics.
+``flow/eco_tune.py`` predicts every set of masters by the sum of the single
+swaps' changes (729 sets for the ring's six copies) and writes the best
+six; these are timed together, and the set that costs least by its timed
+latencies is taken, the set as routed among the candidates. Its cost
+counts, in this order, whether any of the tree's registers lies farther
+outside the closed slice's range than the farthest as routed, the new
+registers' latencies (a register at a corner) outside that range, the
+squared distances outside it of all the tree's registers, new and closed,
+and the squared distances of the new registers from the middle of the
+range. The chosen copies are
+swapped, legalized alone and their nets routed again, in up to
+``ECO_TUNE_ROUNDS`` (2) rounds, and the registers are timed once more.
+
 The log (``eco_change.log``) prints each new register's leaf buffer and its
-distance, and its latency on the global routes; ``reports/eco_clock.txt``
-gives the latency of each new register at every corner after extraction
-against the closed slice's models, with both levels' insertion delays.
+distance, and its latency on the global routes; with the tuning step, it
+also prints each tuned register's latency at the three corners as routed
+at the end of the step. ``reports/eco_clock.txt`` gives the latency of each
+new register at every corner after extraction against the closed slice's
+models, with both levels' insertion delays.
 
 The ECO stitches its new ``clk`` registers into chains 0 to 3 so that their
 lengths differ by one flop at most, each where it adds the least wire in a

@@ -50,12 +50,12 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth.sha1
 
 # Clock hook-up of the new registers: nearest (as in R19), gated (as in R20), tuned, or model (a
 # trial); see Late change in the integration notes
-ECO_CLOCK_HOOKUP ?= tuned
+ECO_CLOCK_HOOKUP ?= gated
 # Buffer that repeats the data wire of a new register placed among its clock tree's registers
 ECO_REPEATER ?= sg13g2_buf_8
 # Clock tuning after the ECO's route (1 on, 0 off): the copied buffers of the ring's clock
 # sized against their measured latency, with its candidate masters and rounds
-ECO_CLOCK_TUNE ?= 1
+ECO_CLOCK_TUNE ?= 0
 ECO_TUNE_MASTERS ?= $(CTS_BUFFERS)
 ECO_TUNE_ROUNDS ?= 2
 export ECO_CLOCK_HOOKUP ECO_REPEATER ECO_CLOCK_TUNE ECO_TUNE_MASTERS ECO_TUNE_ROUNDS

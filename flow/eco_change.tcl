@@ -280,26 +280,14 @@ if {$::env(ECO_CLOCK_HOOKUP) eq "tuned"} {
   }
 }
 
-# Remove the wires of every net whose pins changed, then route them globally. With the tuned
-# hook-up, the port's net of a small tree keeps its wires and only its new pin is joined: in
-# a trial whose port's net was routed again, every closed ring register came 0.017 ns later at
-# the slow corner (0.002 ns at the fast), and in one that kept it, none moved
-set kept {}
-if {$::env(ECO_CLOCK_HOOKUP) eq "tuned"} {
-  foreach name [tune_buffers] {
-    set net [[[find Inst $name] findITerm A] getNet]
-    if {[llength [$net getBTerms]] > 0 && [$net getWire] ne "NULL"} {
-      lappend kept [$net getName]
-    }
-  }
-}
+# Remove the wires of every net whose pins changed, then route them globally
 dict for {name flag} $touched {
   set wire [[find Net $name] getWire]
-  if {$wire ne "NULL" && $name ni $kept} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "$level: eco_change reroutes [dict size $touched] nets, [llength [lsort -unique $kept]] of them keeping their wires"
+puts "$level: eco_change reroutes [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $build/reports/eco_change_congestion.rpt
 
 # Repair the new logic on the global routes, which go round the SRAMs, so that long new

@@ -10,7 +10,11 @@ and with sets of masters to try together. This script reads the three corners' t
           swaps' changes, and writes the best sets by that prediction, one a line, for timing.
   pick:   takes the set whose timed latencies cost least, and writes it ("buffer master" lines).
 
-Cost of a set, compared in this order: the count of new registers' latencies (a register at a
+Cost of a set, compared in this order: whether any register on the tree, new or closed, lies
+farther outside the closed slice's range at any corner than the farthest does as routed (such a
+set loses to any that does not: in a trial without this rule, the step took fewer latencies
+outside the range but one register 0.081 ns after it, beyond the 0.05 ns that the insertion
+delays may move); the count of new registers' latencies (a register at a
 corner) outside the closed slice's range of their clock; the sum over all registers on the tree,
 new and closed, of the squared distance outside that range; the sum of the squared distances of
 the new registers from the middle of the range, so that among sets that lie inside, the one with
@@ -76,23 +80,27 @@ def read_table(path, registers):
     return ranges, trials
 
 
-def cost(latency, registers, ranges):
-    """latency[corner][register] -> (new latencies outside, squared misses, squared offsets)"""
-    outside, misses, offsets = 0, 0.0, 0.0
+def cost(latency, registers, ranges, limit=None):
+    """latency[corner][register] -> (beyond the limit, new latencies outside, squared misses, squared
+    offsets, farthest miss); limit is the farthest miss as routed"""
+    outside, misses, offsets, worst = 0, 0.0, 0.0, 0.0
     for corner in CORNERS:
         for name, (clock, new) in registers.items():
             low, high = ranges[corner][clock]
             value = latency[corner][name]
             miss = max(0.0, low - value, value - high)
+            worst = max(worst, miss)
             misses += miss * miss
             if new:
                 outside += 1 if miss > 0 else 0
                 offsets += (value - (low + high) / 2) ** 2
-    return outside, misses, offsets
+    beyond = limit is not None and worst > limit + 1e-6
+    return beyond, outside, misses, offsets, worst
 
 
 def describe(value):
-    return f"{value[0]} new register latencies outside, squared misses {value[1]:.3g}, offsets {value[2]:.3g} ns2"
+    return (f"{value[1]} new register latencies outside, squared misses {value[2]:.3g}, offsets {value[3]:.3g} ns2, "
+            f"farthest {value[4]:.3f} ns{' (beyond the farthest as routed)' if value[0] else ''}")
 
 
 def key_of(choice, masters):
@@ -126,6 +134,7 @@ def main():
 
     base = {corner: tables[corner]["base"] for corner in CORNERS}
     base_cost = cost(base, registers, ranges)
+    limit = base_cost[4]
     print(f"eco_tune: as routed, {describe(base_cost)}")
 
     if args.step == "choose":
@@ -157,7 +166,7 @@ def main():
                         for r, d in delta[corner, b, m].items():
                             values[r] += d
                 latency[corner] = values
-            scored.append((cost(latency, registers, ranges), key_of(choice, masters)))
+            scored.append((cost(latency, registers, ranges, limit), key_of(choice, masters)))
         scored.sort()
         with open(args.output, "w") as handle:
             written = 0
@@ -174,7 +183,7 @@ def main():
         if trial == "base" or any(trial not in tables[c] for c in CORNERS):
             continue
         latency = {corner: tables[corner][trial] for corner in CORNERS}
-        value = cost(latency, registers, ranges)
+        value = cost(latency, registers, ranges, limit)
         if value < best[0]:
             best = (value, trial)
     value, trial = best
