@@ -638,7 +638,8 @@ is the default, as released in R20:
   since legalization spread the ring's crowded new registers up to 140 um
   from their planned places in a trial. Every copy keeps its original's
   master, and the tuning step below sizes them. The reasons come from the
-  trials recorded in ``runs/r21_trials.rst``: a copy beside the port has
+  trials of run R21 (*R21: trials of the tuned hook-up and the clock
+  tuning step*, in the runs' records): a copy beside the port has
   no input wire, and its registers' latency at the slow corner was 2.2 to
   2.4 times that at the fast, against 2.1 to 2.2 for the closed ring
   registers, whose root buffer takes its input transition from 310 um of

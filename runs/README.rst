@@ -77,6 +77,7 @@ Records of the runs that decided something:
 - ``r18_release.rst``: the release run of 1.0, from a clean checkout: both levels, the late change and the reassembled top signed off (R18).
 - ``r19_release.rst``: the release run of 1.1: the late change's new flops clocked from copies of nearby leaves, balanced scan chains, the top's second ECO round for slew and its timing models from flat timing (R19).
 - ``r20_release.rst``: the release run of 1.1 with the gated clock hook-up of the late change's new flops, and the six trials that chose it (R20).
+- ``r21_trials.rst``: trials of a tuned hook-up of the ring's new flops and a clock tuning step, not signed off (R21).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):

@@ -35,6 +35,13 @@ them rejects its faulty copy. `signoff/pending` holds no row. One aim of
 lie outside the closed slice's range of that clock's latency at the slow,
 typical and fast corners, by up to 0.022 ns late and 0.010 ns early, while
 all 59 new `clk` flops lie inside it at every corner (see Open items).
+Since R20, a tuned hook-up of the ring's new flops and a clock tuning step
+after the ECO's route are in the flow as options, not signed off
+(`ECO_CLOCK_HOOKUP=tuned ECO_CLOCK_TUNE=1`; trials in
+[runs/r21_trials.rst](runs/r21_trials.rst)); the default, commit 9239928,
+is R20's rule, and `make eco-slice` there gave R20's ECO'd slice byte for
+byte (layout, netlist, abstract, timing models and clock report; `make
+signoff` was not run again).
 
 | Configuration | Record run (`--record`) | Release run (`--release`) |
 | --- | --- | --- |
@@ -132,6 +139,7 @@ Other targets:
 | `make eco-bench` | the late change's testbench (twelve runs) on the patched RTL |
 | `make eco-bench-frozen` | the committed testbench on the patched RTL, each run against its expected result |
 | `make eco-slice THREADS=8` | the late change as an ECO on the closed slice's database, to GDS and views, in `build/eco/tpg_slice/`, with the new flops' clock latency in `reports/eco_clock.txt` |
+| `make eco-slice ECO_CLOCK_HOOKUP=tuned ECO_CLOCK_TUNE=1` | the same with the tuned hook-up of the ring's new flops and the clock tuning step, a trial (see Late change in `doc/integration.rst`) |
 | `make eco-top` | the top's closed layout read again on the ECO'd slice's abstract and streamed with the ECO'd slice, in `build/eco/tpg_top/` |
 | `make picture LEVEL=... BUILD_DIR=...` | a picture of a built stage (`PICTURE_STAGE`, `final` by default) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF at both RC corners and SDC per mode of both levels, in `build/handoff/`; the top's Liberty is written from flat timing of the top with its slices |
@@ -170,8 +178,27 @@ Other targets:
   the slow corner, and the registers on such a branch came 0.012 to
   0.034 ns late (R20 and a trial). Keeping the wires of the closed clock
   nets that the ECO loads did not help in a trial (23, 12 and 9 outside).
-  A clock tuning step on the ECO's extracted database, which would resize
-  or move the new branches against their measured latency, is not built.
+  The trials of R21 ([runs/r21_trials.rst](runs/r21_trials.rst)), on
+  `make eco-slice` alone, found two more causes and built a tuned hook-up
+  and a clock tuning step, which sizes the ring's copied buffers against
+  their latency timed on the routed database at each corner. A branch
+  copied at the port has no input wire, so its registers' latency at the
+  slow corner is 2.2 to 2.4 times that at the fast, against 2.1 to 2.2 for
+  the closed ring registers, and no size puts them inside both ranges; a
+  branch beside the closed root buffer has the closed ratio but loads the
+  end of the port's wire (its registers up to 0.037 ns late). With the top
+  copy at the median of the new registers, the best trial left 9, 4 and
+  3 outside (trial p, which left out the `clk` rule of the gated hook-up
+  and put ten new `clk` flops late), and the options of commit
+  9239928 (p6) 22, 9 and 3, against R20's 22, 16 and 9, every `clk` flop
+  inside and the insertion delays within 0.045 ns. They are not the
+  default: they were not signed off, and the count moves by about ten
+  between trials that differ in small ways, since each change reroutes the
+  port's net and the new clock nets, and after the tuning step's buffers
+  are routed again their latencies differ from the timed prediction by
+  several picoseconds (up to 15 more latencies outside than predicted).
+  Moving or sizing the copies again after that route, with a cost that
+  also weighs the route's spread, is what the trials point to next.
 - The ECO'd slice's setup slack is +0.165 ns at sign-off (R19: +0.287 ns):
   the parity registers now sit among their gated tree's registers, and
   their data crosses up to 800 um of repeated wire from the SRAM read pins.
@@ -181,6 +208,7 @@ Other targets:
   counts each slice with its own run's figure.
 
 See [runs/r20_release.rst](runs/r20_release.rst) for the release run of 1.1,
+[runs/r21_trials.rst](runs/r21_trials.rst) for the trials after it,
 [runs/r19_release.rst](runs/r19_release.rst) for its first release run,
 [runs/r18_release.rst](runs/r18_release.rst) for that of 1.0 and
 [runs/README.rst](runs/README.rst) for the runs before them.
