@@ -70,6 +70,7 @@ p4  as p2, the early leaves of ``clk`` kept, the   21/6/4         0           0.
     port's net keeping its wires
 p6  as p4, port wires not kept, no register        22/9/3         0           0.277 to 0.312 1.560      +0.172
     farther outside than as routed
+p7  as p6, the port's net keeping its wires        25/10/2        0           0.275 to 0.311 1.559      +0.075
 === ============================================== ============== =========== ============== ========== ============
 
 "Final setup" is the flow's own final report of the ECO'd slice (its own
@@ -105,9 +106,29 @@ Readings of the trials:
   with fewer latencies outside and one register 0.081 ns late, beyond the
   0.05 ns that the insertion delays may move; since commit 9239928 no set
   may put any register farther outside than the farthest as routed.
-- Keeping the port's wires before routing (p, p4) did not keep them: the
-  detailed router changed the port's net in every trial that added a pin
-  to it.
+- Keeping the port's wires before the global route (p, p4, p7) did not
+  keep them: after the ECO's repair step, ``flow/eco_change.tcl`` removes
+  the wires of every net that a new, resized or moved cell touches, and
+  the top copy is new, so the port's net was routed again in every trial
+  that added a pin to it. Three more trials, stopped early, tried to keep
+  it: p8 and p9 also set the port net's wire type to ``FIXED`` before the
+  detailed route, whose route of that net was p7's all the same (p9
+  printed it; the wire had been removed after the repair step), and in p8
+  the antenna repair then stopped with ANT-0016 on that net; p10 also
+  skipped the second removal for the port's net, and the repair step
+  crashed with signal 11. In p7 its new route runs down Metal4 from
+  the port to y = 547 um and west with jogs over Metal3, Metal4 and
+  Metal5, where the closed route runs down to y = 611 um and west on
+  Metal3 alone, with 5 vias. In p6 the port wire's delay to the closed
+  root buffer was 0.0172 ns at the slow corner, against 0.0064 ns in the
+  closed slice, and the closed ``u_ring.stages[18]_reg`` came 0.020 ns
+  later (0.3007 against 0.2804 ns); the new registers' top copy, fed over
+  the same kind of wire, took 0.0119 ns. The summed resistance of the port
+  net's wires in the SPEF rose from 279 ohm (6 resistors) in the closed
+  slice to 488 to 529 ohm (11 to 13) in the ECO'd slices of R20 and h2,
+  for about the same length (337 and 342 um). This is the largest single
+  cause left: every ring register comes 0.01 to 0.02 ns later at the slow
+  corner, and 0.002 ns at the fast.
 
 p6 is the rule of commit 9239928 with ``ECO_CLOCK_HOOKUP=tuned
 ECO_CLOCK_TUNE=1``: 34 ring latencies outside against R20's 47, every

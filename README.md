@@ -193,12 +193,20 @@ Other targets:
   9239928 (p6) 22, 9 and 3, against R20's 22, 16 and 9, every `clk` flop
   inside and the insertion delays within 0.045 ns. They are not the
   default: they were not signed off, and the count moves by about ten
-  between trials that differ in small ways, since each change reroutes the
-  port's net and the new clock nets, and after the tuning step's buffers
-  are routed again their latencies differ from the timed prediction by
-  several picoseconds (up to 15 more latencies outside than predicted).
-  Moving or sizing the copies again after that route, with a cost that
-  also weighs the route's spread, is what the trials point to next.
+  between trials that differ in small ways. The largest cause left is the
+  port's net: once a pin joins it, it is routed again (after the ECO's
+  repair step, the wires of every net that a new cell touches are removed,
+  so keeping them at the first global route did not keep them), with jogs
+  over three layers where the closed route has 5 vias; its summed
+  resistance rose from 279 to about 500 ohm and its wire delay to the
+  closed root buffer from 0.0064 to 0.0172 ns (trial p6), which takes
+  every ring register 0.01 to 0.02 ns later at the slow corner. In a trial
+  that also skipped that second removal for the port's net, the repair
+  step crashed (signal 11). After the tuning step's buffers are routed
+  again, their latencies also differ from the timed prediction by several
+  picoseconds (up to 15 more latencies outside than predicted). Joining
+  the new pin to the closed port wire without routing that wire again is
+  what the trials point to next.
 - The ECO'd slice's setup slack is +0.165 ns at sign-off (R19: +0.287 ns):
   the parity registers now sit among their gated tree's registers, and
   their data crosses up to 800 um of repeated wire from the SRAM read pins.
