@@ -71,6 +71,11 @@ p4  as p2, the early leaves of ``clk`` kept, the   21/6/4         0           0.
 p6  as p4, port wires not kept, no register        22/9/3         0           0.277 to 0.312 1.560      +0.172
     farther outside than as routed
 p7  as p6, the port's net keeping its wires        25/10/2        0           0.275 to 0.311 1.559      +0.075
+p11 as p6, the closed port wire set aside before   2/11/27       0           0.255 to 0.288 1.560      +0.172
+    the ECO's routes and put back before the
+    detailed route (not in the flow)
+p12 as p11, the top copy beside the closed root    18/20/20       0           0.267 to 0.316 1.558      +0.159
+    buffer (not in the flow)
 === ============================================== ============== =========== ============== ========== ============
 
 "Final setup" is the flow's own final report of the ECO'd slice (its own
@@ -116,7 +121,24 @@ Readings of the trials:
   printed it; the wire had been removed after the repair step), and in p8
   the antenna repair then stopped with ANT-0016 on that net; p10 also
   skipped the second removal for the port's net, and the repair step
-  crashed with signal 11. In p7 its new route runs down Metal4 from
+  crashed with signal 11. Trial p11 set the closed port wire aside
+  (``odb::dbWire_detach``) before the ECO's first global route and put it
+  back (``odb::dbWire_attach``) just before the detailed route, which then
+  kept it (5 vias before and after) and joined the new pin to it: the
+  closed ring registers stayed inside the closed range (0.288 ns at most at
+  the slow corner) and the new ones came 0.01 to 0.02 ns earlier than in
+  p6, so that only 2 latencies lay outside at the slow corner, but 27 at
+  the fast, where every new register came early (0.107 to 0.120 ns against
+  0.122 ns): with the top copy fed by a short stub from the closed wire,
+  their ratio of slow to fast latency was 2.29 to 2.39, and the tuning
+  step found no set that the ratio left better than the masters as
+  routed. Trial p12 put the top copy beside the closed root buffer as well,
+  so that it takes its input from the end of the kept port wire: 39
+  latencies lay outside as routed, the tuning step's first round timed 22
+  for its best set on those wires, and after that set's buffers were routed
+  again 55 lay outside (18/20/20 after the final extraction); the step
+  does not go back to the masters as routed when a round ends worse. In p7
+  its new route runs down Metal4 from
   the port to y = 547 um and west with jogs over Metal3, Metal4 and
   Metal5, where the closed route runs down to y = 611 um and west on
   Metal3 alone, with 5 vias. In p6 the port wire's delay to the closed

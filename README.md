@@ -200,13 +200,20 @@ Other targets:
   over three layers where the closed route has 5 vias; its summed
   resistance rose from 279 to about 500 ohm and its wire delay to the
   closed root buffer from 0.0064 to 0.0172 ns (trial p6), which takes
-  every ring register 0.01 to 0.02 ns later at the slow corner. In a trial
-  that also skipped that second removal for the port's net, the repair
-  step crashed (signal 11). After the tuning step's buffers are routed
+  every ring register 0.01 to 0.02 ns later at the slow corner. A trial
+  that set the closed port wire aside before the ECO's routes and put it
+  back before the detailed route (p11, not in the flow) kept it, and the
+  closed ring registers with it, and left 2 latencies outside at the slow
+  corner but 27 at the fast, where every new register came early: fed by a
+  short stub from that wire, the new branches have a ratio of slow to fast
+  latency of 2.3 to 2.4. After the tuning step's buffers are routed
   again, their latencies also differ from the timed prediction by several
-  picoseconds (up to 15 more latencies outside than predicted). Joining
-  the new pin to the closed port wire without routing that wire again is
-  what the trials point to next.
+  picoseconds (up to 15 more latencies outside than predicted), and a
+  round that ends worse is not undone (p12: 39 outside as routed, 55
+  after one round). Keeping the closed port wire as p11 did, feeding the
+  new branches from a long enough part of it to give them the closed
+  ratio, and undoing a tuning round that ends worse is what the trials
+  point to next.
 - The ECO'd slice's setup slack is +0.165 ns at sign-off (R19: +0.287 ns):
   the parity registers now sit among their gated tree's registers, and
   their data crosses up to 800 um of repeated wire from the SRAM read pins.
