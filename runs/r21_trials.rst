@@ -71,7 +71,7 @@ p4  as p2, the early leaves of ``clk`` kept, the   21/6/4         0           0.
 p6  as p4, port wires not kept, no register        22/9/3         0           0.277 to 0.312 1.560      +0.172
     farther outside than as routed
 p7  as p6, the port's net keeping its wires        25/10/2        0           0.275 to 0.311 1.559      +0.075
-p11 as p6, the closed port wire set aside before   2/11/27       0           0.255 to 0.288 1.560      +0.172
+p11 as p6, the closed port wire set aside before   2/11/27        0           0.255 to 0.288 1.560      +0.172
     the ECO's routes and put back before the
     detailed route (not in the flow)
 p12 as p11, the top copy beside the closed root    18/20/20       0           0.267 to 0.316 1.558      +0.159
