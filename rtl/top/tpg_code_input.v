@@ -42,27 +42,20 @@ module tpg_code_input (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      edge_valid <= 1'b0;
-      edge_first <= 1'b0;
-    end else begin
-      edge_valid <= code_valid;
-      edge_first <= code_first;
-    end
+  // Follow the bus through rst_n
+  // These registers have no reset, so that a crossing that began before rst_n ended keeps its
+  // beats 1 and 2 and never starts a crossing of its own.
+  always @(posedge clk) begin
+    edge_valid <= code_valid;
+    edge_first <= code_first;
   end
 
   // Start only outside beats 1 and 2 of a crossing, accepted or dropped
   assign crossing_start = edge_valid && edge_first && !start_beat1 && !start_beat2;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_beat1 <= 1'b0;
-      start_beat2 <= 1'b0;
-    end else begin
-      start_beat1 <= crossing_start;
-      start_beat2 <= start_beat1;
-    end
+  always @(posedge clk) begin
+    start_beat1 <= crossing_start;
+    start_beat2 <= start_beat1;
   end
 
   wire slice_beat_next = crossing_accept || slice_code_first || slice_beat1;

@@ -16,6 +16,7 @@ module tpg_config_control (
   wire       update_flag_sync;
   reg        update_flag_seen;
   reg        ring_live;
+  reg        copy_requested;
   reg  [3:0] copy_age;
   reg        copy_pending;
   reg        config_active;
@@ -51,22 +52,33 @@ module tpg_config_control (
   // Request a copy
   wire copy_request = !ring_live || (update_flag_sync != update_flag_seen);
 
+  // Sample the request in one register
+  // A ring reset raises the request at any time in a cycle. The copy, the count and the apply all
+  // decide from this register, so that no two of them can see the request differently.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_requested <= 1'b0;
+    end else begin
+      copy_requested <= copy_request;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_copy <= 1'b0;
     end else begin
-      cfg_copy <= copy_request;
+      cfg_copy <= copy_requested;
     end
   end
 
   // Count cycles since the last request
-  // Nine counted cycles put cfg_apply at the slices ten cycles after their copy, and the first apply after rst_n on a beat 0 in cycle 12.
-  wire copy_settled = (copy_age == 4'd9);
+  // Eight counted cycles put cfg_apply at the slices nine cycles after their copy, and the first apply after rst_n on a beat 0 in cycle 12.
+  wire copy_settled = (copy_age == 4'd8);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_age <= 4'd0;
-    end else if (copy_request) begin
+    end else if (copy_requested) begin
       copy_age <= 4'd0;
     end else if (!copy_settled) begin
       copy_age <= copy_age + 4'd1;
@@ -74,7 +86,9 @@ module tpg_config_control (
   end
 
   // Accept nothing after rst_n until the first apply
-  wire apply_ready = copy_pending && copy_settled;
+  // A copy requested in the cycle of an apply goes first and restarts the count. Its cfg_copy
+  // would otherwise reach the staging registers before the slices take them into use.
+  wire apply_ready = copy_pending && copy_settled && !copy_requested;
 
   assign crossing_apply = crossing_start && apply_ready;
   assign crossing_accept = crossing_start && (config_active || apply_ready);
@@ -82,7 +96,7 @@ module tpg_config_control (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_pending <= 1'b0;
-    end else if (copy_request) begin
+    end else if (copy_requested) begin
       copy_pending <= 1'b1;
     end else if (crossing_apply) begin
       copy_pending <= 1'b0;
