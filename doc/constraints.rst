@@ -16,16 +16,18 @@ Mode        ``test_mode`` ``scan_en`` ``clk``      ``clk_ring`` Used by
 =========== ============= =========== ============ ============ =========================
 ``func``    0             0           7.485 ns     100 ns       sign-off
 ``shift``   1             1           40 ns        40 ns        sign-off
-``merged``  0             free        7.485 ns     100 ns       the flow (the default)
+``merged``  free          free        7.485 ns     100 ns       the flow (the default)
 =========== ============= =========== ============ ============ =========================
 
 The flow places, builds the clock tree and repairs in ``merged`` mode. It has
-the functional clocks and budgets and leaves ``scan_en`` free, so repair sees
-the functional paths and the scan shift paths at the same time, and hold is
-fixed on both. ``test_mode`` is held at 0 there because it only switches the
-reset bypass. In ``shift`` the bypassed resets run through the same reset
-tree that ``func`` already times, and the reset's ``set_max_delay`` bounds
-them.
+the functional clocks and budgets and sets no case analysis, so
+``test_mode`` and ``scan_en`` are free. Repair then sees the functional
+paths, the scan shift paths and the reset bypass at the same time, and hold
+is fixed on all of them. The reset ports' ``set_max_delay`` of one ``clk``
+period bounds the bypassed resets as it bounds the synchronized ones. At the
+top, ``merged`` also cuts the paths from ``scan_en`` to ``clk_ring`` and to
+the slices' ``scan_en`` pins, because ``scan_en`` is static in ``func`` and
+``shift`` times it against both clocks at 25 MHz.
 
 Once the clock tree is built, set the Tcl variable ``::clock_tree_built`` to
 1 and read the file again. The clocks are then propagated, and every port

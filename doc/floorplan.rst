@@ -14,25 +14,22 @@ Slice
 Outline
 ~~~~~~~
 
-The outline is sized from the placed area of the current RTL. It is kept
-rectangular with an aspect ratio of 2:1 and is frozen at RTL freeze.
+The outline is rectangular with an aspect ratio near 2:1. It was sized from
+the routed area of run R09 and is frozen.
 
-==================================== ============ ==========
-Figure                               Cells        Area (um2)
-==================================== ============ ==========
-Synthesis, with ABC buffers          16,325       194,051
-Floorplan, scan flops, no buffers    15,879       212,680
-Placement, after repair              17,842       229,562
-Four SRAMs (784.48 x 64.36 um)       4            201,957
-==================================== ============ ==========
+==================================== ==========
+Figure                               Area (um2)
+==================================== ==========
+Standard cells, routed (R09)         260,773
+Four SRAMs (784.48 x 64.36 um)       201,957
+Cells and SRAMs                      462,730
+==================================== ==========
 
-The utilization target of 52% counts standard cells and SRAMs over the core.
-The placed cells and SRAMs (431,519 um2) need a core of 829,844 um2 at 52%.
-The core is made slightly larger, 1298.40 x 650.16 um (2705 sites by 172
-rows, 844,168 um2), so that it reads 51.1% after placement. The clock tree
-and hold buffers can then add about 7,400 um2 before 52% is passed. A margin
-of 4.80 um (10 sites) on the west and east and 3.78 um (one row) on the south
-and north gives a die of 1308.00 x 657.72 um.
+The utilization target of 52% counts standard cells and SRAMs over the core,
+so the core needs 889,865 um2. It is 1330.08 x 669.06 um (2771 sites by 177
+rows, 889,913 um2, aspect 1.99), which reads 52.0%. A margin of 4.80 um (10
+sites) on the west and east and 3.78 um (one row) on the south and north
+gives a die of 1339.68 x 676.62 um.
 
 SRAM stack
 ~~~~~~~~~~
@@ -204,7 +201,8 @@ not route. A taller strip with a narrower window gives more horizontal
 tracks and shorter horizontal nets. The spine then bound: it carries the
 256 code lanes, the frame bus and the spine's own logic upright, and at
 200.16 um it had about 560 upright tracks with Metal2 at 35%. At 280.32 um
-and with 60% of Metal2, the top routes globally without overflow.
+and with 60% of Metal2, the placed top routed globally without overflow in
+the trials above. The flow keeps 70% (see Routing).
 
 Pins
 ~~~~
@@ -352,8 +350,14 @@ access only. The top routes on Metal2 to TopMetal1 and keeps TopMetal2 for its
 power straps. The tracks lie on the cells' grid (0.48 um by 0.42 um on Metal1
 to Metal5). In the slice the global router keeps 35% of Metal2, 70% of Metal3
 and 85% of the upper layers, because a crowded Metal2 slows detailed routing
-most. The top needs more room in its spine and strip, and keeps 60% of
-Metal2, 85% of Metal3 and 95% of the upper layers (see the top's outline).
+most. The top needs more room in its spine and strip, and keeps 70% of
+Metal2, 85% of Metal3 and 95% of the upper layers (``GRT_ADJUST_METAL2``
+0.3, ``GRT_ADJUST_METAL3`` 0.15 and ``GRT_ADJUST_UPPER`` 0.05), with up to
+10 congested cells allowed on its global routes (``ROUTE_OVERFLOW_LIMIT``).
+These are the settings of run R16's trial t4, whose global route left 7
+congested cells at the spine's south end that repair on the global routes
+cleared (run R17). With nothing kept back above Metal3 (R16), the detailed
+router stalled at 720 violations.
 
 Wire corners
 ~~~~~~~~~~~~

@@ -113,8 +113,11 @@ accepted or dropped, and so is ``code_valid`` outside a crossing.
 After ``rst_n`` the top accepts no crossing until the configuration has been
 copied and has settled (see Configuration). Let edge 1 be the first edge of
 ``clk`` at which ``rst_n`` is sampled high. The first crossing accepted is the
-first whose beat 0 is in cycle 12 or later, provided that the ring is idle. A
-crossing whose beat 0 is in cycle 11 or earlier is dropped whole. Accepted
+first whose beat 0 is in cycle 12 or later, provided that ``rst_ring_n`` stays
+high and no change has its T (see Configuration) within the 14 ``clk``
+periods before that beat 0's cycle ends. A crossing whose beat 0 is in cycle
+11 or earlier is dropped whole, and a ``code_first`` in its beat 1 or 2 is
+ignored even when the crossing began while ``rst_n`` was asserted. Accepted
 crossings are numbered in order of arrival.
 
 Crossing count and alignment
@@ -130,7 +133,9 @@ tag differs sets its sticky misalignment flag, and the slice reports
 ``misaligned`` for that crossing. The first crossing after ``rst_n`` compares
 links 1 to 5 against link 0's tag. A flag is cleared only by ``rst_n`` or by
 applying a configuration whose clear bit is set. A flag that a mismatch sets
-in the same cycle as such a clear stays set.
+in the same cycle as such a clear stays set. The clear removes the
+mismatches of every earlier crossing and keeps those of the crossing that
+applies it.
 
 Energies
 ~~~~~~~~
@@ -217,8 +222,9 @@ force.
 Let T be the ``clk_ring`` edge that makes a change: the edge at which
 ``ring_update`` is sampled, or the rise of ``rst_ring_n``. The new values
 are in force for every crossing whose beat 0 is in a cycle that ends at least
-14 ``clk`` periods after T, and for no crossing whose beat 0 ends less than
-9 periods after T. A crossing in between can take either, and the frame
+14 ``clk`` periods after T, unless a later change has its T at least two
+periods before that cycle ends, and for no crossing whose beat 0 ends less
+than 9 periods after T. A crossing in between can take either, and the frame
 header's module ID shows which.
 
 After ``rst_n`` the top copies the configuration once and applies it with
@@ -274,7 +280,9 @@ asserted. The status fields are synchronized into ``clk_ring`` by stages
 that ``rst_ring_n`` does not reset, so the first capture after a ring reset
 already reads the flags, the failure count and the void bit. The flags pass
 two stages, so a capture shows a flag that was set at least two
-``clk_ring`` cycles before.
+``clk_ring`` cycles before. A mismatch sets its flag at the third ``clk``
+edge after the edge that samples the beat at the top's ``code_*`` (the
+first edge after the slice samples it).
 
 The failure count passes a Gray-coded register on ``clk`` and two stages on
 ``clk_ring``. Let T be the rising edge of ``clk`` that ends the cycle in
@@ -296,7 +304,8 @@ Void bit   Capture
 1          at the first or second rising edge of ``clk_ring`` at which
            ``rst_n`` is sampled high after its release
 0          at every later edge
-``~rst_n`` in ``test_mode``, which bypasses the synchronizer
+``~rst_n`` while ``test_mode`` is 1 (scan shift and capture), which
+           bypasses the synchronizer
 ========== ============================================================
 
 A count read with the void bit set is not valid, because a reset clears all
@@ -332,7 +341,8 @@ Crossing acceptance. The ring takes commands from the third rising edge of
 first two such edges are ignored.
 
 ``frame_valid`` and ``frame_first`` are 0 while ``rst_n`` is asserted and
-until the first frame after it.
+until the first frame after it. A slice's ``grp_valid`` and
+``det_ret_valid`` are 0 while its ``rst_n`` is asserted.
 
 Top ports
 ---------
@@ -342,7 +352,7 @@ Port                Dir   Width  Function
 =================== ===== ====== ===========================================================
 ``clk``             in    1      main clock, 133.6 MHz
 ``rst_n``           in    1      reset of the ``clk`` domain, active low
-``clk_ring``        in    1      ring clock, 10 MHz
+``clk_ring``        in    1      ring clock, at most 10 MHz, may stop between ring accesses
 ``rst_ring_n``      in    1      reset of the ring, active low
 ``code_data``       in    256    code bus, four 64-bit lanes
 ``code_valid``      in    1      beat valid
@@ -408,14 +418,19 @@ Port                    Dir   Width  Function
 ``scan_out``            out   5      scan chain outputs
 ======================= ===== ====== ==================================================
 
-The top drives the slice with legal crossings only, with ``cfg_apply`` only
-together with ``code_first``. If beat 2 of crossing ``t+1`` is at the slice's
+The top drives the slice with accepted crossings only: ``code_valid`` in
+their three beats alone, ``code_first`` in beat 0 alone and ``cfg_apply``
+only together with ``code_first``. After ``rst_n`` the top strobes
+``cfg_copy`` in cycle 5 and presents the first crossing, with ``cfg_apply``,
+with beat 0 in cycle 14 or later. If beat 2 of crossing ``t+1`` is at the slice's
 ports in cycle c, ``grp_valid`` and the other ``grp_`` outputs for crossing
 ``t`` are presented in cycle c+4, for one cycle.
 
-A detail request is presented for one cycle. The top sends at most one
-request per cycle and at most two per crossing to a slice, each for a
-crossing whose energies the slice has reported. The slice reads words ``t``
+A detail request is presented for one cycle. The top sends a slice at most
+one request per cycle, two for each crossing and two in any three cycles,
+each for a crossing whose energies the slice has reported and that is at
+most 12 crossings older than the newest crossing at the slice's
+``code_*``. The slice reads words ``t``
 and ``t+1`` of the group from bank ``tag[1:0]`` at address
 ``{00, tag[3:2], beat}``, one word from each of two banks. A bank being
 written in a cycle cannot be read in it, so each bank serves its reads in
@@ -432,5 +447,5 @@ and one on ``clk_ring``. At the top, chain k runs through slices 0 to 3 and
 then the top's own segment. Each partition's scan outputs and
 ``ring_out`` are launched from a latch open while their clock is low. In
 ``shift`` mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-25 MHz. In the RTL the scan outputs are tied low, and the flow stitches the
+25 MHz. In scan capture ``test_mode`` is 1 and ``scan_en`` is 0. In the RTL the scan outputs are tied low, and the flow stitches the
 chains.

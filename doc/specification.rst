@@ -159,7 +159,10 @@ Top
 ~~~
 
 The top registers the code bus at the south edge in the input register and
-forwards each lane to its slice through the distribution register. It
+forwards each lane to its slice through the distribution register. The
+registers that find beat 0 have no reset, so they follow the bus through
+``rst_n`` and a crossing that began in reset never restarts at its beat 1
+or 2. It
 collects the 24 energy codes of a crossing with their 5-bit addresses
 ``{slice, group}``, the four tags and the four misalignment bits.
 
@@ -223,7 +226,8 @@ asynchronous to each other. No clock is divided or generated inside the
 design.
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
-are 1 and the tester drives both clocks at 25 MHz.
+are 1 and the tester drives both clocks at 25 MHz. Scan capture has
+``test_mode`` 1 and ``scan_en`` 0.
 
 Resets
 ------
@@ -255,9 +259,10 @@ lasts more than 26 ``clk`` periods, so the top sees it for many cycles.
 
 After ``rst_n`` the top accepts no crossing until the configuration has been
 copied and has stayed unchanged for eight cycles. The synchronizer takes two
-cycles, the copy one and the quiet period eight, so the earliest accepted
-crossing has its beat 0 in cycle 12 (edge 1 being the first edge that samples
-``rst_n`` high).
+cycles and the copy request one, and the quiet period is counted from the
+copy request, so the earliest accepted crossing has its beat 0 in cycle 12
+(edge 1 being the first edge that samples ``rst_n`` high). The partitions
+see ``cfg_copy`` in cycle 5 and that crossing's ``cfg_apply`` in cycle 14.
 
 Configuration
 -------------
@@ -278,6 +283,13 @@ Eight cycles after the last copy the top asserts ``cfg_apply`` with the next
 accepted beat 0. All partitions take their staged values into use for that
 crossing. A copy during the wait restarts the eight cycles. A change therefore
 never splits a crossing, and the slices cannot apply different values.
+
+A ring reset raises the copy request at any time in a cycle, so the top
+samples the request in one register and takes the copy, the quiet count and
+the apply from that register alone. A copy requested in the cycle of an
+apply goes first, and the apply waits for eight more cycles. Taken the other
+way, its ``cfg_copy`` would load the staging registers one edge before the
+slices take them into use.
 
 The time from a ``clk_ring`` edge to the first crossing that uses the change
 is made up of the synchronizer, the copy, the eight quiet cycles and the wait
@@ -327,7 +339,8 @@ failed read in a capture's cycle   the capture misses the read, every capture tw
                                    ``clk_ring`` and two ``clk`` periods later shows it
 failed read at a count of 255      the count stays at 255
 copy while an apply is pending     the apply waits eight cycles from the newer copy
-``code_first`` in beat 1 or 2      ignored
+copy in the cycle of an apply      the copy goes first and the apply waits
+``code_first`` in beat 1 or 2      ignored, also when beat 0 was in ``rst_n``
 ================================== ==================================================
 
 Test and clock gating
