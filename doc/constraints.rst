@@ -136,13 +136,14 @@ wide pins sit in the east half of the slice's pin edge, next to the same
 line.
 
 The farthest wide pin is therefore at the west end of the east half. With a
-slice of 1.45 x 0.72 mm and a spine about 0.12 mm wide, it lies about
-0.8 mm from the registers along the strip, and up to 0.2 mm across it. The
-Manhattan distance is 1.0 mm, and with 20% for detours the route is taken as
-1.2 mm long.
+slice of 1.34 x 0.68 mm and a spine 0.28 mm wide, it lies about 0.81 mm from
+the registers along the strip, and up to 0.24 mm across it. The Manhattan
+distance is 1.05 mm, and with 20% for detours the route is taken as
+1.26 mm long.
 
 The wire was timed in OpenSTA at the slow corner as a chain from an
-``sg13g2_sdfrbpq_1`` through repeaters to a second one. Each segment was an
+``sg13g2_sdfrbpq_1`` through repeaters to a second one
+(``scripts/budget_wire.tcl``, run with ``sta -no_init -exit``). Each segment was an
 RC ladder with the platform's signal wire values (2.07 ohm and 0.173 fF per
 um), both raised by 10% for the maximum-RC extraction, and the 5% late
 derate applied. The hold figures use the fast corner, the values lowered by
@@ -151,10 +152,10 @@ derate applied. The hold figures use the fast corner, the values lowered by
 ==================================================== ================
 Case                                                 Result
 ==================================================== ================
-clock to Q, lightly loaded, slow                     0.31 ns
-flop and 1.2 mm with two ``sg13g2_buf_4``, slow      1.47 ns
-flop and 1.2 mm with three ``sg13g2_buf_4``, slow    1.52 ns
-flop and 1.2 mm with two ``sg13g2_buf_8``, slow      1.28 ns
+clock to Q, lightly loaded, slow                     0.30 ns
+flop and 1.26 mm with two ``sg13g2_buf_4``, slow     1.51 ns
+flop and 1.26 mm with three ``sg13g2_buf_4``, slow   1.56 ns
+flop and 1.26 mm with two ``sg13g2_buf_8``, slow     1.32 ns
 setup of the capturing flop, slow                    0.36 ns
 clock to Q and 0.2 mm of wire, fast                  0.17 ns
 hold of the capturing flop, fast                     -0.10 ns
@@ -169,8 +170,8 @@ uses most.
 ====================== ============================================= ========== ==========
 Budget                 Sum                                           Result     Set
 ====================== ============================================= ========== ==========
-input, maximum         1.52 (flop, wire) + 0.30 (skew)               1.82 ns    2.0 ns
-output, maximum        1.21 (wire) + 0.36 (setup) + 0.30 (skew)      1.87 ns    2.0 ns
+input, maximum         1.56 (flop, wire) + 0.30 (skew)               1.86 ns    2.0 ns
+output, maximum        1.26 (wire) + 0.36 (setup) + 0.30 (skew)      1.92 ns    2.0 ns
 input, minimum         0.17 (flop, wire) - 0.15 (skew)               0.02 ns    0
 output, minimum        0.06 (wire) + 0.10 (hold) - 0.15 (skew)       0.01 ns    0
 ====================== ============================================= ========== ==========
