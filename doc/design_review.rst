@@ -4,7 +4,8 @@ Tonale-TPG design review
 The plan was reviewed by readers who had no part in writing it. They worked
 concrete cases through it and reported only faults that they could show. The
 plan was fixed for each fault below, and the last column names the testbench
-run that covers it.
+run that covers it. R10 and R11 were found later in the top's RTL, each with
+a failing case worked through at the top's ports in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,32 @@ run that covers it.
      - After ``rst_n`` the top accepts no crossing until a copy has been
        followed by eight cycles without change, and copies again on any
        change. The first accepted crossing carries ``cfg_apply``.
+     - ``test=resets``
+   * - R10
+     - Configuration A is copied and waits for a crossing. The update flag of
+       a newer change B changes in the cycle in which crossing X applies A.
+       The packer labels X with A's module ID, but ``cfg_copy`` loads B into
+       the staging registers one edge before the slices take them into use,
+       so X is computed with B. A fall of ``rst_ring_n`` in that cycle does
+       the same, and raises the request at any time in the cycle, so
+       registers that sample it can disagree. The fix of R8 does not cover
+       this cycle.
+     - high
+     - The top samples the copy request in one register and takes the copy,
+       the quiet count and the apply from it. A copy requested in the cycle
+       of an apply goes first, and the apply waits eight more cycles.
+     - ``test=config_phase``, ``test=ring_reset``, ``test=resets``
+   * - R11
+     - ``rst_n`` is released in full-rate traffic from a source that holds
+       ``code_first`` in all three beats, with a beat 0 in cycle 1. The
+       top's beat-0 registers are held in reset through edges 1 and 2, take
+       beat 2 in cycle 3 as a new crossing and misframe every crossing until
+       a gap of four cycles. The first frame then carries a dropped
+       crossing's tag and mixed beats.
+     - high
+     - The beat-0 registers have no reset and follow the bus through
+       ``rst_n``, so beats 1 and 2 of a crossing that began in reset are
+       known.
      - ``test=resets``
 
 The runs ``test=ties_zero`` (equal and zero energies) and
