@@ -150,17 +150,23 @@ module tpg_top_tb;
 
   // A change is in force from 14 periods after its edge and never before 9, unless a ring
   // reset overwrites it first. Between the two bounds either value is legal.
-  function automatic bit change_forced(int index, realtime at);
+  //
+  // The copy of a newer update also overwrites a change that still waits for its crossing, so
+  // after the first crossing of a reset period a change followed by a newer edge may be skipped.
+  // The check that no crossing goes back to an older change keeps those that were applied.
+  function automatic bit change_forced(int index, realtime at, bit may_skip);
     if (changes[index].killed) return 0;
     if (at - changes[index].change_time < 14.0 * period + 0.01) return 0;
     for (int later = index + 1; later < changes.size(); later++) begin
       if (changes[later].is_reset && changes[later].assert_time < at) return 0;
+      if (may_skip && !changes[later].is_reset && changes[later].change_time < at) return 0;
     end
     if (ring_reset_active && ring_reset_assert_time < at) return 0;
     return 1;
   endfunction
 
-  function automatic void legal_changes(input realtime at, output int legal[$]);
+  function automatic void legal_changes(input realtime at, input bit may_skip,
+                                        output int legal[$]);
     bit excluded;
     legal = {};
     for (int index = 0; index < changes.size(); index++) begin
@@ -168,7 +174,7 @@ module tpg_top_tb;
       if (at - changes[index].change_time < 9.0 * period - 0.01) continue;
       excluded = 0;
       for (int later = index + 1; later < changes.size(); later++) begin
-        if (change_forced(later, at)) excluded = 1;
+        if (change_forced(later, at, may_skip)) excluded = 1;
       end
       if (!excluded) legal.push_back(index);
     end
@@ -354,6 +360,11 @@ module tpg_top_tb;
   int         beat_index = 3;
   int         recent_starts[3] = '{-100, -100, -100};
 
+  // code_first held high in beats 1 and 2
+  logic [2:1] held_first = '0;
+  bit         held_first_random = 1'b0;
+  logic [2:1] crossing_first = '0;
+
   localparam int CodesRandom = 0;
   localparam int CodesSmall = 1;
   localparam int CodesZero = 2;
@@ -452,10 +463,11 @@ module tpg_top_tb;
     if (beat_index < 3) begin
       code_data <= current_crossing[256 * beat_index +: 256];
       code_valid <= 1'b1;
-      code_first <= noise_enable && random_range(0, 3) == 0;
+      code_first <= (noise_enable && random_range(0, 3) == 0) || crossing_first[beat_index];
       beat_index++;
     end else if (start_due(now)) begin
       current_crossing = next_crossing();
+      crossing_first = held_first_random ? 2'(random_word()) : held_first;
       offers.push_back('{current_crossing, now, traffic_position});
       recent_starts[0] = recent_starts[1];
       recent_starts[1] = recent_starts[2];
@@ -591,7 +603,7 @@ module tpg_top_tb;
     realtime at;
     logic [7:0] id;
     at = edge_time[offers[accepted_offer(index)].cycle];
-    legal_changes(at, legal);
+    legal_changes(at, index > 0, legal);
     if (index < epoch_frames.size()) begin
       id = epoch_frames[index][191:184];
       chosen = -1;
@@ -680,8 +692,9 @@ module tpg_top_tb;
     frame_t frame;
     bit valid;
     bit applied;
-    legal_changes(edge_time[offers[accepted_offer(index)].cycle], legal);
+    legal_changes(edge_time[offers[accepted_offer(index)].cycle], index > 0, legal);
     foreach (legal[position]) begin
+      if (index > 0 && legal[position] < epoch_change[index - 1]) continue;
       trial = epoch_state;
       applied = index == 0 || legal[position] != epoch_change[index - 1];
       valid = model_accept(trial, offers[accepted_offer(index)].data, changes[legal[position]].cfg,

@@ -67,6 +67,48 @@
     end
   endtask
 
+  // Time of the rising clk edge that ends a cycle, past or future
+  function automatic realtime edge_at(int edge_index);
+    return edge_time[cycle] + real'(edge_index - cycle) * period;
+  endfunction
+
+  // First cycle that ends after the given time
+  function automatic int cycle_after(realtime at);
+    return cycle + int'($ceil((at - edge_time[cycle]) / period));
+  endfunction
+
+  // Plan crossings at full rate, 3, 3 and 4 cycles apart
+  function automatic void plan_starts(int first_start, int count);
+    int start;
+    start = first_start;
+    for (int index = 0; index < count; index++) begin
+      traffic_starts.push_back(start);
+      start += index % 3 == 2 ? 4 : 3;
+    end
+  endfunction
+
+  task automatic wait_starts_sent();
+    wait (traffic_starts.size() == 0);
+    wait_traffic_idle();
+  endtask
+
+  // Raise ring_update for the first clk_ring edge that falls within the given part of a clk
+  // cycle. Returns the time of that edge and the first cycle that ends after it.
+  task automatic update_in_part(real low, real high, output realtime update_time,
+                                output int first_cycle);
+    real part;
+    ring_ready();
+    forever begin
+      update_time = $realtime + RingPeriod / 2.0;
+      part = (update_time - edge_time[cycle]) / period;
+      part -= $floor(part);
+      if (part >= low && part <= high) break;
+      @(negedge clk_ring);
+    end
+    first_cycle = cycle_after(update_time);
+    ring_update = 1'b1;
+  endtask
+
   // Sustained rate and latency
 
   task automatic test_workload();
@@ -136,6 +178,67 @@
     wait_codes_sent();
   endtask
 
+  // Ring reset against the apply of an update
+
+  // Crossings stop after the eleventh cycle from the update and resume with the planned one,
+  // which is then the first that can take the update once it has settled.
+  task automatic ring_reset_against_apply();
+    int first_cycle;
+    int crossing_cycle;
+    int last_before;
+    int beat;
+    int taken;
+    int update_changes[$];
+    int crossing_offers[$];
+    real part;
+    realtime update_time;
+    realtime fall_time;
+    for (int periods = 11; periods <= 16; periods++) begin
+      for (int case_index = 0; case_index < 4; case_index++) begin
+        beat = case_index == 3 ? 1 : 0;
+        part = case_index == 3 ? 0.25 + 0.5 * (periods % 2) : 0.15 + 0.35 * case_index;
+        ring_shift_in(uniform_ring(fresh_module_id(), 6'd63, 6'h2A, 1'b0), RingBits);
+        stop_traffic();
+        update_in_part(0.02, 0.98, update_time, first_cycle);
+
+        // Place the fall at the given part of the first cycle that ends after T + periods
+        crossing_cycle = cycle_after(update_time + real'(periods) * period);
+        fall_time = edge_at(crossing_cycle - 1) + part * period;
+        if (fall_time < update_time + real'(periods) * period) begin
+          crossing_cycle++;
+          fall_time += period;
+        end
+        crossing_cycle -= beat;
+
+        // Plan three crossings before and seven from the planned one
+        last_before = crossing_cycle - 4;
+        if (last_before > first_cycle + 10) last_before = first_cycle + 10;
+        traffic_starts = {last_before - 7, last_before - 4, last_before};
+        crossing_offers.push_back(offers.size() + 3);
+        plan_starts(crossing_cycle, 7);
+        $display("ring_reset: rst_ring_n %0.2f periods after an update, in beat %0d of cycle %0d",
+                 (fall_time - update_time) / period, beat, crossing_cycle - first_cycle + 1);
+        ring_idle(1);
+        update_changes.push_back(changes.size() - 1);
+
+        // Reset the ring for two of its periods, then let the reset values take effect
+        #(fall_time - $realtime);
+        ring_reset(2.0 * RingPeriod);
+        wait_starts_sent();
+        start_traffic({3, 3, 4});
+        wait_cycles(30);
+      end
+    end
+
+    // Count the planned crossings that took their update
+    taken = 0;
+    foreach (crossing_offers[index]) begin
+      if (change_of_offer(crossing_offers[index]) == update_changes[index]) taken++;
+    end
+    $display("ring_reset: the crossing at rst_ring_n took its update in %0d of %0d cases", taken,
+             crossing_offers.size());
+  endtask
+
   // Ring reset alone after odd and even updates, and in each cycle of a transfer
 
   task automatic test_ring_reset();
@@ -172,6 +275,9 @@
     if (ring_out !== 1'b1) report_error("bench: ring_out is not 1 before the ring reset");
     ring_reset(2.0 * RingPeriod);
     wait_cycles(30);
+
+    $display("ring_reset: rst_ring_n 11 to 16 periods after an update, as its crossing applies it");
+    ring_reset_against_apply();
   endtask
 
   // Configuration updates at every phase of the beat pattern
@@ -188,6 +294,91 @@
     if (last < 0) return -1;
     return (3 * offers[last].position + edge_index - offers[last].cycle) % 10;
   endfunction
+
+  // Update against a waiting apply
+
+  // Ones in every third ring stage. One shift turns each phase into the next, and the three
+  // have module IDs, fractions and masks of their own.
+  function automatic logic [RingBits-1:0] striped_ring(int phase);
+    logic [RingBits-1:0] value;
+    for (int index = 0; index < RingBits; index++) value[index] = (index + phase) % 3 == 0;
+    return value;
+  endfunction
+
+  task automatic shift_stripe(int phase);
+    logic [RingBits-1:0] next;
+    next = striped_ring(phase + 1);
+    ring_shift_in(RingBits'(next[RingBits-1]), 1);
+  endtask
+
+  // An update waits for a crossing, and a second update's edge comes a few clk edges before
+  // the crossing's beat 0. Edge 0 is the last one before the second update.
+  task automatic update_against_waiting_apply();
+    int phase;
+    int first_cycle;
+    int change;
+    int crossing_edges[$];
+    int crossing_offers[$];
+    int waiting_changes[$];
+    int taken[8];
+    int skipped[8];
+    real low;
+    realtime update_time;
+    // Write module ID 07 while module ID 06 waits, then send the crossing at edge 2
+    stop_traffic();
+    $display("config_phase: module ID 06 waits for a crossing while module ID 07 is written");
+    ring_write(uniform_ring(8'h06, 6'd0, 6'd0, 1'b0));
+    waiting_changes.push_back(changes.size() - 1);
+    ring_shift_in(uniform_ring(8'h07, 6'd63, 6'h15, 1'b0), RingBits);
+    update_in_part(0.4, 0.6, update_time, first_cycle);
+    crossing_edges.push_back(2);
+    crossing_offers.push_back(offers.size());
+    plan_starts(first_cycle + 1, 9);
+    ring_idle(1);
+    wait_starts_sent();
+
+    // Take each striped value in turn as the one in force, the waiting one and the new one
+    ring_write(striped_ring(0));
+    plan_starts(cycle + 4, 9);
+    wait_starts_sent();
+    phase = 0;
+    for (int part = 0; part < 3; part++) begin
+      low = 0.05 + 0.33 * part;
+      for (int edge_index = 0; edge_index < 8; edge_index++) begin
+        shift_stripe(phase);
+        ring_update_now();
+        waiting_changes.push_back(changes.size() - 1);
+        shift_stripe(phase + 1);
+        update_in_part(low, low + 0.25, update_time, first_cycle);
+        $display("config_phase: update at %0.2f of a clk cycle, beat 0 at edge %0d after it",
+                 (update_time - edge_at(first_cycle - 1)) / period, edge_index);
+        crossing_edges.push_back(edge_index);
+        crossing_offers.push_back(offers.size());
+        plan_starts(first_cycle + edge_index - 1, 9);
+        ring_idle(1);
+        wait_starts_sent();
+        phase += 2;
+      end
+    end
+    wait_cycles(2 * MaxLatency);
+
+    // Count the crossings that took the waiting value and those that kept the one before
+    for (int edge_index = 0; edge_index < 8; edge_index++) begin
+      taken[edge_index] = 0;
+      skipped[edge_index] = 0;
+    end
+    foreach (crossing_offers[index]) begin
+      change = change_of_offer(crossing_offers[index]);
+      if (change == waiting_changes[index]) taken[crossing_edges[index]]++;
+      else if (change >= 0 && change < waiting_changes[index]) skipped[crossing_edges[index]]++;
+      else report_error($sformatf("bench: crossing at edge %0d after an update not checked",
+                                  crossing_edges[index]));
+    end
+    for (int edge_index = 0; edge_index < 8; edge_index++) begin
+      $display("config_phase: beat 0 at edge %0d, waiting value taken %0d times, skipped %0d",
+               edge_index, taken[edge_index], skipped[edge_index]);
+    end
+  endtask
 
   task automatic test_config_phase();
     bit seen[10];
@@ -242,6 +433,9 @@
       ring_update_now();
     end
     wait_cycles(30);
+
+    $display("config_phase: update while the one before waits for its crossing");
+    update_against_waiting_apply();
   endtask
 
   // Tag alignment after rst_n, one slipped link, and a clear that meets a mismatch
@@ -483,6 +677,73 @@
     start_traffic({3, 3, 4});
   endtask
 
+  // rst_n in full-rate traffic from a source that holds code_first in beats 1 and 2: in both,
+  // in beat 2 or beat 1 alone, then in random beats. The crossing in the given cycle after
+  // rst_n follows a gap of four cycles, and every one before cycle 12 is dropped.
+  task automatic release_in_traffic();
+    int release_edge;
+    int first_cycle;
+    string beats;
+    for (int case_index = 0; case_index < 25; case_index++) begin
+      first_cycle = case_index < 15 ? case_index % 5 : case_index - 15;
+      held_first = case_index < 5 ? 2'b11 : case_index < 10 ? 2'b10 : 2'b01;
+      held_first_random = case_index >= 15;
+      beats = held_first_random ? "random beats" : held_first == 2'b11 ? "beats 1 and 2" :
+              held_first == 2'b10 ? "beat 2" : "beat 1";
+      $display("resets: rst_n in traffic with code_first in %s, beat 0 in cycle %0d", beats,
+               first_cycle);
+      // Plan crossings through rst_n, then release it in the planned cycle
+      stop_traffic();
+      @(negedge clk);
+      release_edge = cycle + 24;
+      plan_starts(release_edge + first_cycle - 21, 16);
+      wait_until_cycle(release_edge - 3);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      wait_starts_sent();
+      if (epoch_release != release_edge) report_error("bench: rst_n not released as planned");
+    end
+    // Read the flags of the last case, which must all be clear
+    held_first = '0;
+    held_first_random = 1'b0;
+    start_traffic({3, 3, 4});
+    wait_cycles(40);
+    ring_capture_read(RingBits, '0);
+  endtask
+
+  // rst_ring_n in cycles 11 to 13 after rst_n, as the crossing in cycle 12 applies the copy
+  task automatic ring_reset_at_first_apply();
+    int release_edge;
+    int fall_cycle;
+    real part;
+    realtime fall_time;
+    for (int case_index = 0; case_index < 5; case_index++) begin
+      fall_cycle = case_index < 2 ? 12 : case_index < 4 ? 13 : 11;
+      part = case_index % 2 == 0 ? 0.25 : 0.75;
+      ring_write(uniform_ring(fresh_module_id(), 6'd63, 6'h2A, 1'b0));
+      wait_cycles(30);
+
+      // Plan the crossings from cycle 2 after rst_n and the fall of rst_ring_n
+      stop_traffic();
+      @(negedge clk);
+      release_edge = cycle + 5;
+      plan_starts(release_edge + 1, 10);
+      fall_time = edge_at(release_edge + fall_cycle - 2) + part * period;
+      $display("resets: rst_ring_n at %0.2f of cycle %0d after rst_n", part, fall_cycle);
+      fork
+        main_reset(3);
+        begin
+          #(fall_time - $realtime);
+          ring_reset(2.0 * RingPeriod);
+        end
+      join
+      wait_starts_sent();
+      start_traffic({3, 3, 4});
+      wait_cycles(40);
+    end
+  endtask
+
   // Time from now to the next rising edge of clk_ring
   function automatic realtime ring_rise_after(realtime at);
     return RingOffset + RingPeriod * $ceil((at - RingOffset) / RingPeriod) - at;
@@ -632,6 +893,9 @@
       ring_reset(2.0 * RingPeriod);
       ring_capture_read(19, '0);
     end
+
+    release_in_traffic();
+    ring_reset_at_first_apply();
   endtask
 
   // Every ring bit written and read back, with status capture
