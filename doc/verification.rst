@@ -56,7 +56,9 @@ tag of the first frame and a note is printed.
 
 For each accepted crossing the bench works out which changes can be in force
 (at least 9 ``clk`` periods old, and no newer change that is 14 periods old).
-Where two are possible, the module ID in the crossing's frame tells which one
+The copy of an update overwrites a change that still waits for its crossing,
+so after the first crossing of a reset period a change no longer has to be in
+force once a newer edge has come before the crossing. Where two are possible, the module ID in the crossing's frame tells which one
 was taken, and a crossing must never return to an older change. The model
 then takes the crossing with that configuration and gives the frame of the
 crossing before it. All 192 bits are compared, and a difference is reported
@@ -93,27 +95,33 @@ Run                What it covers                                               
 ``frame_fields``   module ID 255, the frame count past 255, all four slices         3,300
                    misaligned, full-scale codes, then single small cells with
                    fraction 1 and the clear bit
-``ring_reset``     ``rst_ring_n`` alone after one and two updates, and 0 to 8       4,556
+``ring_reset``     ``rst_ring_n`` alone after one and two updates, and 0 to 8      34,944
                    cycles after an update, and while ``clk_ring`` is high with
-                   a 1 in ``R[0]``
-``config_phase``   an update in each of the ten cycles of the start pattern,        3,900
-                   then updates two ``clk_ring`` cycles apart
+                   a 1 in ``R[0]``, then 11 to 16 periods after an update, in
+                   the first crossing that can apply it (below)
+``config_phase``   an update in each of the ten cycles of the start pattern,       11,387
+                   then updates two ``clk_ring`` cycles apart, then a second
+                   update 0 to 7 ``clk`` edges before the crossing that the
+                   first one waits for (below)
 ``alignment``      ``rst_n`` at a random tag, a slipped link, link 0 slipped        6,333
                    across ``rst_n``, a clear applied with a new mismatch
 ``bank_wait``      the latest legal starts with both best groups in one slice,      3,473
                    then two peaks of one slice in every crossing (below)
-``ties_zero``      all-zero crossings, equal sums, equal codes from different       2,470
+``ties_zero``      all-zero crossings, equal sums, equal codes from different       2,473
                    sums, single peaks, stray beats and random spacing, one
                    crossing after a pause of 300 cycles. Its stimulus seed
                    (``+seed=2``) puts a stray ``code_first`` into beat 1 of
                    the crossing that is dropped in cycle 11 after ``rst_n``
-``resets``         crossings from cycle 1 and 2 after ``rst_n``, ring commands     25,420
+``resets``         crossings from cycle 1 and 2 after ``rst_n``, ring commands     38,103
                    at the first edges after ``rst_ring_n``, ``rst_n`` during a
                    ring write, both resets together, ``rst_n`` in
                    ``test_mode``, resets from a random state and at every
-                   cycle after an update or a misaligned crossing, and
+                   cycle after an update or a misaligned crossing,
                    ``rst_n`` 0.5 to 3.2 ns before a ``clk_ring`` edge with a
-                   capture two ring cycles later
+                   capture two ring cycles later, ``rst_n`` released in
+                   full-rate traffic with ``code_first`` held in beats 1 and
+                   2, and ``rst_ring_n`` as the crossing in cycle 12 applies
+                   the copy (below)
 ``ring_access``    all 84 bits written and read back, capture of flags in three     7,333
                    slices, capture after the clear, several commands in one cycle
 ``frac_wrap``      the fraction of each crossing kept across the tag wrap, and      3,955
@@ -125,7 +133,7 @@ Run                What it covers                                               
                    full-scale cell so that the group takes rank 0 or 1
 ================== =============================================================== ========
 
-All twelve runs take about 5 s of processor time together.
+All twelve runs take about 6 s of processor time together.
 
 Read queue schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -177,6 +185,52 @@ with ``k`` from 7 to 22 and the fraction in force for the slice. A long carry
 of the fold's final adder then runs into bit ``k``, and a lost carry lowers
 the exponent of the energy code. The sums stay below 65536, where four cells
 can hold any value exactly.
+
+Updates and ring resets at the apply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``config_phase`` stops the traffic, so that an update is
+copied and then waits for a crossing. A second update is made while it waits,
+and the next crossing's beat 0 is sampled by one of the ``clk`` edges 0 to 7
+after the second update's ``clk_ring`` edge (edge 0 is the last one before
+it). The first case writes module ID 06 (fraction 0, no mask), then module ID
+07 (fraction 63, mask 0x15) with beat 0 at edge 2. The other 24 cases take
+each edge at three parts of the ``clk`` cycle. They use a ring with a one in
+every third stage, which a single shift turns into the next of three values
+with module IDs, fractions and masks of their own, so each case needs only two
+shifts and two updates.
+
+Either the waiting value or the one before it may be in force for that
+crossing, and the frame's module ID tells which. The run prints how often
+each was taken for each edge. On the RTL of this branch the waiting value is
+taken with beat 0 at edges 0 to 2 and skipped from edge 3 on.
+
+The last part of ``ring_reset`` writes fraction 63 and mask 0x2A to every
+slice and lets ``rst_ring_n`` fall 11 to 16 ``clk`` periods after the update's
+edge, for two ``clk_ring`` periods. The crossings stop after the eleventh
+cycle from the update and resume with the one whose beat 0 (at three parts of
+the cycle) or beat 1 holds the fall, so that this crossing is the first that
+can apply the update. The run prints how many of the 24 crossings took the
+update. ``resets`` ends with the same fall in cycles 11 to 13 after ``rst_n``,
+while the crossing in cycle 12 applies the configuration copied after
+``rst_n``.
+
+Resets in traffic
+~~~~~~~~~~~~~~~~~
+
+``resets`` also releases a ``rst_n`` of three cycles in full-rate traffic
+whose source holds ``code_first`` high in beats 1 and 2. The crossings keep
+their spacing of 3, 3 and 4 cycles through the reset, and the one after the
+gap of four cycles has its beat 0 in cycle 0 to 4 after ``rst_n`` (cycle 0 is
+the last one in reset). The same five cases run with ``code_first`` in beat 2
+alone and in beat 1 alone, and ten more with it in random beats, one for each
+cycle of the pattern. In every case the first accepted crossing must be the
+one in cycle 12 or later, with frame count 0, and the capture at the end must
+show no misalignment flag.
+
+With ``tpg_config_control.v`` and ``tpg_code_input.v`` of commit b9570b3,
+``config_phase``, ``ring_reset`` and ``resets`` fail in these parts on frames
+that differ from the model.
 
 Figures
 -------
@@ -348,7 +402,7 @@ Test                 What it covers
 ==================== ================================================================
 
 With eco/10-rtl.patch and eco/20-bench.patch applied, ``make eco-bench`` passes
-all twelve runs in 4.4 s. The parity run prints ``FIGURE parity_failing_reads
+all twelve runs in about 12 s. The parity run prints ``FIGURE parity_failing_reads
 522``, ``FIGURE parity_counts_checked 52`` and ``FIGURE parity_zeroed_returns
 522``, and ``r6_void`` prints ``FIGURE void_checks 27``. Each of four wrong
 copies of the RTL fails at least one run: a counter without saturation (parity),
