@@ -269,7 +269,7 @@ first          26 of 30 (86.7%)  17 of 20 (85%)
 second         27 of 30 (90%)    20 of 20 (100%)
 ============== ================= =================
 
-The runs together reach 100% of the RTL's lines (536) and branches (204).
+The runs together reach 100% of the RTL's lines (540) and branches (204).
 The ``test_mode`` branch of the reset synchronizers is reached by the
 ``rst_n`` pulse in ``test_mode`` in the ``resets`` run.
 
