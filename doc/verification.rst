@@ -58,8 +58,10 @@ For each accepted crossing the bench works out which changes can be in force
 (at least 9 ``clk`` periods old, and no newer change that is 14 periods old).
 The copy of an update overwrites a change that still waits for its crossing,
 so after the first crossing of a reset period a change no longer has to be in
-force once a newer edge has come before the crossing. Where two are possible, the module ID in the crossing's frame tells which one
-was taken, and a crossing must never return to an older change. The model
+force once a newer edge is at least two ``clk`` periods older than the end of
+the crossing's beat 0. Where two are possible, the module ID in the crossing's
+frame tells which one was taken, and a crossing must never return to an older
+change. The model
 then takes the crossing with that configuration and gives the frame of the
 crossing before it. All 192 bits are compared, and a difference is reported
 by field.

@@ -152,14 +152,15 @@ module tpg_top_tb;
   // reset overwrites it first. Between the two bounds either value is legal.
   //
   // The copy of a newer update also overwrites a change that still waits for its crossing, so
-  // after the first crossing of a reset period a change followed by a newer edge may be skipped.
-  // The check that no crossing goes back to an older change keeps those that were applied.
+  // after the first crossing of a reset period a change may be skipped once a newer edge is at
+  // least two periods old. The check that no crossing goes back to an older change keeps those
+  // that were applied.
   function automatic bit change_forced(int index, realtime at, bit may_skip);
     if (changes[index].killed) return 0;
     if (at - changes[index].change_time < 14.0 * period + 0.01) return 0;
     for (int later = index + 1; later < changes.size(); later++) begin
       if (changes[later].is_reset && changes[later].assert_time < at) return 0;
-      if (may_skip && !changes[later].is_reset && changes[later].change_time < at) return 0;
+      if (may_skip && !changes[later].is_reset && at - changes[later].change_time > 2.0 * period - 0.01) return 0;
     end
     if (ring_reset_active && ring_reset_assert_time < at) return 0;
     return 1;
