@@ -204,8 +204,8 @@ shifts and two updates.
 
 Either the waiting value or the one before it may be in force for that
 crossing, and the frame's module ID tells which. The run prints how often
-each was taken for each edge. On the RTL of this branch the waiting value is
-taken with beat 0 at edges 0 to 2 and skipped from edge 3 on.
+each was taken for each edge. The RTL takes the waiting value with beat 0 at
+edges 0 to 2 and skips it from edge 3 on.
 
 The last part of ``ring_reset`` writes fraction 63 and mask 0x2A to every
 slice and lets ``rst_ring_n`` fall 11 to 16 ``clk`` periods after the update's
@@ -229,10 +229,6 @@ alone and in beat 1 alone, and ten more with it in random beats, one for each
 cycle of the pattern. In every case the first accepted crossing must be the
 one in cycle 12 or later, with frame count 0, and the capture at the end must
 show no misalignment flag.
-
-With ``tpg_config_control.v`` and ``tpg_code_input.v`` of commit b9570b3,
-``config_phase``, ``ring_reset`` and ``resets`` fail in these parts on frames
-that differ from the model.
 
 Figures
 -------
