@@ -149,6 +149,30 @@ if {$violations > 0} {
 set antennas [check_antennas -report_file $build/reports/route_antennas_global.rpt]
 puts "$level: $antennas antenna nets left on the global routes"
 elapsed $step "antenna repair"
+
+# Route globally again where congestion is allowed
+# The antenna repair's own global routes allow none, and the detailed router
+# refuses the guides that they mark as congested (DRT-0352, run R22).
+if {$::env(ROUTE_OVERFLOW_LIMIT) > 0} {
+  set step [clock seconds]
+  file delete -force $build/reports/route_congestion_antenna.rpt
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion_antenna.rpt
+  set overflowed 0
+  if {[file exists $build/reports/route_congestion_antenna.rpt]} {
+    set handle [open $build/reports/route_congestion_antenna.rpt]
+    set overflowed [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "$level: route_antenna $overflowed congested cells"
+  if {$overflowed > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    write_db $build/route_failed.odb
+    error "route: $overflowed congested cells after antenna repair, more than $::env(ROUTE_OVERFLOW_LIMIT), see $build/reports/route_congestion_antenna.rpt"
+  }
+  set antennas [check_antennas]
+  puts "$level: $antennas antenna nets on the new global routes"
+  elapsed $step "global route after antenna repair"
+}
 write_db $build/route_global.odb
 
 # Route in detail
