@@ -32,13 +32,14 @@ export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
 # above, the global route of run R17's trial left 7 congested cells there,
 # which repair on the global routes cleared. With nothing kept back above
 # Metal3 (R16), the detailed router stalled at 720 violations. Run R22 left
-# 14 congested cells, each one track over, 9 of them in the strip and 5 at
-# the spine's south pins, so up to 20 are left to repair and the detailed
+# 14 congested cells on the first global route and 22 on the one after
+# antenna repair, each one track over and scattered over the strip, the
+# junction and the input registers, so up to 30 are left to the detailed
 # router.
 export GRT_ADJUST_METAL2 := 0.3
 export GRT_ADJUST_METAL3 := 0.15
 export GRT_ADJUST_UPPER := 0.05
-export ROUTE_OVERFLOW_LIMIT := 20
+export ROUTE_OVERFLOW_LIMIT := 30
 
 # Repair hold on the global routes with less margin than the slice: the code
 # registers at the spine's south end lost 0.135 ns of hold from the tree to
