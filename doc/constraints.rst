@@ -265,14 +265,11 @@ held at 0 for the functional comparison.
 Checks run
 ----------
 
-``signoff run --early`` was run on the synthesized netlists of both levels
-from the flow, the top's with the slice's timing models in place. Both gave
-SIGNOFF PARTIAL, with ``sdc``, ``constrained`` and ``exceptions`` passed in
-both modes, no unconstrained endpoint and 10 exceptions at each level. The
-same early run on the slice's placed database, with the scan chains stitched,
-gave the same verdict, and ``crossings`` and ``structure`` passed on it. On a
-database linked from the top's synthesized netlist, ``crossings`` passed in
-both modes, while ``structure`` waits for the top's scan chains and supply
-connections. ``design`` passed on the slice's design file. The full
-sign-off, which judges slack, clock skew and the budgets against the
-propagated clocks, needs a routed layout and has not been run.
+The full sign-off of every level passes in release 1.1 (run R20): the
+closed slice, the closed top, the slice with the late change and the top
+reassembled with it give SIGNOFF PASS in both modes, with ``sdc``,
+``constrained`` and ``exceptions`` passed and no unconstrained endpoint.
+The exceptions check counts 10 exceptions at the slice and 13 at the top.
+CI runs ``signoff run --early`` on the slice's placed database and on the
+top's synthesized netlist with the slice's timing models in place, which
+checks the same constraints before layout.
