@@ -1,0 +1,105 @@
+R22: the top rebuilt with the repaired configuration copy and start detection
+============================================================================
+
+R22 rebuilds the top from synthesis after two repairs of its RTL (commit
+96baf75), and signs off every level again. The slice's RTL and scripts did
+not change in a way that reaches its database: the slice was built again
+from an empty build folder and came out byte for byte as in R20, and so did
+the late change's ECO of it.
+
+RTL repairs
+-----------
+
+Two faults of the top broke the interface's rules at the ports:
+
+- A copy requested in the cycle of an apply split the crossing.
+  ``crossing_apply`` ignored a copy request of the same cycle, so the packer
+  took the waiting configuration's module ID at the apply edge while
+  ``cfg_copy`` loaded the newer configuration into the slices' staging
+  registers one edge before the slices took them into use. A fall of
+  ``rst_ring_n`` did the same, and raised the request at any time in the
+  cycle, so that ``cfg_copy``, the copy count and the pending flag sampled
+  it apart. The request is now sampled by one register
+  (``copy_requested``), and the copy, the count and the apply are all taken
+  from it. A copy requested in the cycle of an apply goes first, and the
+  apply waits. The count settles at 8, so the first apply after ``rst_n``
+  stays on a beat 0 in cycle 12 and the bounds of 9 and 14 periods after a
+  change stay as they were; the slices see ``cfg_copy`` in cycle 5 after
+  ``rst_n`` (cycle 4 before).
+- A crossing across the release of ``rst_n`` misframed the code bus. The
+  beat-0 registers (``edge_valid``, ``edge_first``, ``start_beat1``,
+  ``start_beat2``) were held by the synchronized reset through edges 1 and
+  2, so beat 2 of a crossing that began in cycle 1 started a crossing of its
+  own when the source held ``code_first`` in every beat. They now have no
+  reset and follow the bus through ``rst_n``.
+
+The testbench gained three parts (commits a8c0453 and b4fa7fa): a second
+update 0 to 7 ``clk`` edges before the crossing that a waiting update needs
+(``config_phase``, 25 cases), ``rst_ring_n`` falling 11 to 16 periods after
+an update in beat 0 or 1 of the crossing that can apply it (``ring_reset``,
+24 cases, and ``resets``, 5 cases after ``rst_n``), and ``rst_n`` released
+in full-rate traffic with ``code_first`` in beats 1 and 2, beat 2 alone,
+beat 1 alone and random beats (``resets``, 25 cases). With the two RTL files
+of commit b9570b3 the three runs fail::
+
+   config_phase: BENCH FAIL 18 errors, the first: frame 1104 after rst_n (crossing in cycle 3835, out in cycle 6274) differs in energy3 address3 energy4 address4 address5 address6 address7
+   ring_reset: BENCH FAIL 20 errors, the first: frame 4524 after rst_n (crossing in cycle 15351, out in cycle 15383) differs in energy5 address5 energy6 address6 energy7 address7
+   resets: BENCH FAIL 20 errors, the first: first frame after rst_n has tag 5 of no offered crossing
+
+and they pass on the repaired RTL. Without ``!copy_requested`` in the apply
+condition all three fail again. The cases with ``code_first`` in beat 1
+alone and in random beats pass on the old RTL too: with a spacing of 3, 3
+and 4 cycles it finds beat 0 again at the first gap before cycle 12. The
+bench's rule for a change that waits was made exact: after the first
+crossing of a reset period it may be skipped only once a newer change's
+edge is at least two ``clk`` periods older than the end of the crossing's
+beat 0, which is the interface's bound.
+
+Placement of the code bus's input registers
+-------------------------------------------
+
+The first build of the repaired top (17,104 cells synthesized, against
+16,779 for R20's RTL in the same flow) met setup after the tree only at
+-0.432 ns and its global route did not converge: after three rounds of 50
+iterations, in which the router took the non-default rule off one more
+clock net each round, it was stopped. A two-iteration global route of its
+tree stage read an overflow of 12,468 and 3.44 m of wire, against 1 and
+2.74 m for R20's RTL placed by the same scripts. Summed by driver, the
+half-perimeter wire of the port nets was 85 mm against 23 mm, of the port
+buffers 65 mm against 37 mm, of the distribution registers 38 mm against
+11 mm and of the hold buffers 96 mm against 23 mm. The placer had put more
+of the 256 input registers up at the junction (10% above y = 692 um, the
+highest at 1,055 um), so their lanes climbed the spine to the register,
+came down to the distribution register at the spine's south end and
+climbed again to the slices.
+
+``flow/global_place.tcl`` now stacks the input registers above their pins,
+in 13 columns of 16 um from the first lane's pin, and holds them (FIRM)
+through global placement; detailed placement and repair may move them
+after it. With that alone, on the same netlist:
+
+=============================== ============ ============ ===============
+Figure                          first build  registers    R20's RTL,
+                                             above pins   same scripts
+=============================== ============ ============ ===============
+placed, global route wire       2.89 m       2.69 m       2.56 m
+placed, overflow (2 iterations) 78           55           7
+tree stage setup (slow)         -0.432 ns    +0.019 ns    +0.024 ns
+tree stage cell area            383,882 um2  378,932 um2  377,237 um2
+tree stage, overflow (2 it.)    12,468       23           1
+=============================== ============ ============ ===============
+
+The flow's global route (50 iterations) then left 14 congested cells, each
+one track over, over the limit of 10 that R17's 7 had set. After repair on
+the global routes none was left, but the antenna repair's own global routes
+(196, 42 and more diodes) marked guides as congested, and the detailed
+router stopped at once::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+Where congestion is allowed, ``flow/route.tcl`` now routes globally once
+more after antenna repair; that route left 22 congested cells, again one
+track over each and scattered over the strip, the junction and the input
+registers. The top's limit is 30 (``ROUTE_OVERFLOW_LIMIT``). The slice
+allows no congestion and skips the step; its route stage ran again at the
+new script and its database came out byte for byte the same.

@@ -24,13 +24,32 @@ tree's registers), balances its scan chains, repairs the top's last slew
 misses in a second ECO round and writes the top's timing models from flat
 timing.
 
-**Status: signed off.** All four configurations give SIGNOFF PASS under
+**Status of main: the top's RTL is repaired and not yet signed off.**
+Release 1.1 is signed off (below), but its top has two faults at the ports,
+both repaired on main since commit 96baf75 (see R10 and R11 in
+[doc/design_review.rst](doc/design_review.rst)): a copy of the
+configuration requested in the cycle of an apply split the crossing (the
+frame named one configuration while the slices computed it with the
+next), and a crossing across the release of `rst_n`, from a source that
+holds `code_first` in every beat, misframed the code bus. The testbench's
+`config_phase`, `ring_reset` and `resets` runs cover both and fail on the
+old RTL. The slice's RTL did not change. In run R22
+([runs/r22_top_repair.rst](runs/r22_top_repair.rst)) both slice
+configurations, rebuilt from an empty build folder, gave SIGNOFF PASS with
+R20's figures; the top rebuilt from synthesis needed three flow repairs
+(its input registers held above their pins through global placement, a
+congestion limit of 30 cells, and a global route after antenna repair) and
+had not been signed off when these figures were written. Until it is, the
+released layout is 1.1's, with the faults, and the targets below are
+R20's.
+
+**Release 1.1: signed off.** All four configurations give SIGNOFF PASS under
 the release bars: the closed slice, the closed top, the slice with the late
 change and the top reassembled with it. Flat timing of the closed levels and
 of the reassembled top passes 8 of 8 checks, every own script passes
 (among them the scan shift of the late change at both levels and the
 comparison of the top's hand-off models with flat timing), and each of
-them rejects its faulty copy. `signoff/pending` holds no row. One aim of
+them rejects its faulty copy. One aim of
 1.1 is not met: 22, 16 and 9 of the late change's 27 new `clk_ring` flops
 lie outside the closed slice's range of that clock's latency at the slow,
 typical and fast corners, by up to 0.022 ns late and 0.010 ns early, while
@@ -38,10 +57,7 @@ all 59 new `clk` flops lie inside it at every corner (see Open items).
 Since R20, a tuned hook-up of the ring's new flops and a clock tuning step
 after the ECO's route are in the flow as options, not signed off
 (`ECO_CLOCK_HOOKUP=tuned ECO_CLOCK_TUNE=1`; trials in
-[runs/r21_trials.rst](runs/r21_trials.rst)); the default, commit 9239928,
-is R20's rule, and `make eco-slice` there gave R20's ECO'd slice byte for
-byte (layout, netlist, abstract, timing models and clock report; `make
-signoff` was not run again).
+[runs/r21_trials.rst](runs/r21_trials.rst)); the default is R20's rule.
 
 | Configuration | Record run (`--record`) | Release run (`--release`) |
 | --- | --- | --- |
@@ -159,6 +175,16 @@ Other targets:
 
 ## Open items
 
+- The top with the repaired RTL is not signed off yet (run R22, see Status).
+- The slice's port budgets (2.0 ns for the top's side of every wide port)
+  are derived for registers at the junction, 1.05 mm from the farthest
+  wide pin. In the first placed top of R22 the distribution registers sat
+  at the spine's south end, and the farthest wide pin lay 1.58 mm from its
+  register (`code_data[1]` of `u_slice3`). A 1.58 mm chain takes 1.78 ns
+  from the clock with three `sg13g2_buf_4` (`scripts/budget_wire.tcl`),
+  2.08 ns with the 0.30 ns of skew, over the 2.0 ns budget. The top's own
+  timing and flat timing time these paths in full, but the budget is not
+  what the top's layout gives.
 - The late change's new `clk_ring` flops do not all lie within the closed
   slice's range of that clock's latency (0.265 to 0.290 ns at the slow
   corner). After extraction, 22, 16 and 9 of the 27 lie outside it at the
