@@ -46,6 +46,11 @@ R19    bc6ed07   tpg_top     final     +0.040       0            +0.036     7 (2
 R20    3bf8be8   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
 R20    3bf8be8   slice ECO   final     +0.165       0            +0.050     0            0          274,110
 R20    3bf8be8   tpg_top     final     +0.040       0            +0.036     7 (2)        0          384,669
+R22    49d4df6   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R22    49d4df6   slice ECO   final     +0.165       0            +0.050     0            0          274,110
+R22    96baf75   tpg_top     cts (4)   -0.432 (1)   -4.470 (1)   +0.177 (1) not routed   not run    383,882
+R22    1b2e520   tpg_top     cts       +0.019 (1)   0            +0.150 (1) 14 (5)       not run    378,932
+R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       14,465 (6) not recorded
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -56,7 +61,11 @@ short and two Metal2 spacing faults.
 (2) on the global routes after repair, in the flow's merged mode; the
 global route left 7 congested cells, which the repair cleared. The cell area
 is the tree stage's. (3) detailed routing stopped at iteration 9, not
-converging.
+converging. (4) the global route did not converge and was stopped after
+three rounds of 50 iterations. (5) congested cells of the flow's global
+route, one track over each; 22 after antenna repair. (6) the detailed
+router's violations after its third pass (26,159, 14,632 and 14,465), when
+the run was stopped.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -78,6 +87,7 @@ Records of the runs that decided something:
 - ``r19_release.rst``: the release run of 1.1: the late change's new flops clocked from copies of nearby leaves, balanced scan chains, the top's second ECO round for slew and its timing models from flat timing (R19).
 - ``r20_release.rst``: the release run of 1.1 with the gated clock hook-up of the late change's new flops, and the six trials that chose it (R20).
 - ``r21_trials.rst``: trials of a tuned hook-up of the ring's new flops and a clock tuning step, not signed off (R21).
+- ``r22_top_repair.rst``: the top's RTL repaired (configuration copy at an apply, start detection across ``rst_n``), both slices signed off again, and the top's rebuild (R22).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):

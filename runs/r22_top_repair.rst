@@ -1,11 +1,13 @@
 R22: the top rebuilt with the repaired configuration copy and start detection
-============================================================================
+=============================================================================
 
 R22 rebuilds the top from synthesis after two repairs of its RTL (commit
-96baf75), and signs off every level again. The slice's RTL and scripts did
-not change in a way that reaches its database: the slice was built again
-from an empty build folder and came out byte for byte as in R20, and so did
-the late change's ECO of it.
+96baf75), to sign off every level again. The slice's RTL did not change.
+The slice and the late change's ECO of it were built again from an empty
+build folder (THREADS=8 and 6) and gave R20's figures: the same cell area,
+slack, power and clock latency report, and the record runs wrote
+``runs/signoff.csv`` unchanged. The top was not signed off in R22: its
+detailed route had not ended when this record was written.
 
 RTL repairs
 -----------
@@ -103,3 +105,54 @@ track over each and scattered over the strip, the junction and the input
 registers. The top's limit is 30 (``ROUTE_OVERFLOW_LIMIT``). The slice
 allows no congestion and skips the step; its route stage ran again at the
 new script and its database came out byte for byte the same.
+
+The first detailed route of these files (8 threads) took 17 minutes for
+its first pass and left 26,159 violations, mostly Metal2 shorts and
+spacing. The next two passes took about 10 minutes each and left 14,632,
+then 14,465, and the run was stopped there to try the sparser arrangement
+below::
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..l1
+   Metal Spacing     3673    127    145     58      5
+   Short             7194   2040    480    909      1
+
+With ``DRT_END_ITERATION`` at 10 the route passes on at most 50
+violations to the ECO stage (``ROUTE_VIOLATIONS_TO_ECO``). The synthesized
+netlist itself routes harder than R20's: ABC mapped the whole flat top
+differently after the small change (2,464 ``nand2_1`` against 2,222, 1,157
+``a22oi_1`` against 1,247, 14,937 cells without buffers and ties against
+14,618), and the tree stage's global route demand is 334,147 against
+307,269 for R20's RTL. A trial with the input registers in every other row
+(in columns of 16 um) left 37 congested cells on the first global route,
+more than the stacked rows' 14, and was not pursued. A second run of the
+committed files (7 threads) was routing in detail when this was written.
+
+Sign-off of the slices
+----------------------
+
+The slices' part of ``flow/signoff.sh`` was run by hand with its own
+commands (``signoff run ... -j 4 --record`` into ``build/signoff``), while
+the top was being built:
+
+======================================== ========================================
+Part                                     Result
+======================================== ========================================
+``tpg_slice``                            SIGNOFF PASS, 29 checks; setup
+                                         +0.413 ns, hold +0.063 ns, 19.64 mW
+``tpg_slice_eco``                        SIGNOFF PASS, 30 checks; setup
+                                         +0.165 ns, hold +0.050 ns, 20.54 mW;
+                                         522 failing reads injected, none
+                                         returned unzeroed
+``make check-scan-eco`` (slice)          PASS, chains of 343, 344, 343, 343
+                                         and 73 flops, 728 shift cycles
+``make check-scan-eco-fault`` (slice)    the faulty copy rejected
+======================================== ========================================
+
+What was not run
+----------------
+
+The top's route, ECO and final stages, its GDS, the top's reassembly with
+the late change, both tops' sign-off, flat timing, the own scripts, the
+hand-off views and the model check were not run on the repaired top. CI
+(``.ci/run`` with an empty HOME in a clean clone) passed at commit
+49d4df6.
