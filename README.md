@@ -36,10 +36,11 @@ holds `code_first` in every beat, misframed the code bus. The testbench's
 old RTL. The slice's RTL did not change. In run R22
 ([runs/r22_top_repair.rst](runs/r22_top_repair.rst)) both slice
 configurations, rebuilt from an empty build folder, gave SIGNOFF PASS with
-R20's figures; the top rebuilt from synthesis needed three flow repairs
-(its input registers held above their pins through global placement, a
-congestion limit of 30 cells, and a global route after antenna repair) and
-had not been signed off when these figures were written. Until it is, the
+R20's figures. The top, rebuilt from synthesis, needed three flow repairs
+to reach detailed routing (its input registers held above their pins
+through global placement, a congestion limit of 30 cells, and a global
+route after antenna repair), and its detailed route had not ended when
+these figures were written. Until it is, the
 released layout is 1.1's, with the faults, and the targets below are
 R20's.
 
@@ -89,9 +90,10 @@ cells, removes 4, resizes 14 and moves 5 (R19: 600, 4, 4 and 2), and keeps
 pins and outline; the ECO'd slice's abstract is R19's byte for byte. The
 top is reassembled on the changed slice's abstract (`make eco-top`).
 
-**RTL freeze** holds since commit 55c924d. The late change is a patch in
-`eco/` that make applies to a copy in the build folder, so `make` still
-rebuilds the closed design.
+**RTL freeze** was set at commit 55c924d. Since then only the top's two
+repairs of commit 96baf75 have changed the RTL; the slice's RTL is the
+frozen one. The late change is a patch in `eco/` that make applies to a
+copy in the build folder, so `make` still rebuilds the closed design.
 
 ![tpg_top with the late change, release 1.1 (runs R19 and R20, the same picture)](runs/tpg_top_release.png)
 
