@@ -50,7 +50,7 @@ R22    49d4df6   tpg_slice   final     +0.413       0            +0.063     0   
 R22    49d4df6   slice ECO   final     +0.165       0            +0.050     0            0          274,110
 R22    96baf75   tpg_top     cts (4)   -0.432 (1)   -4.470 (1)   +0.177 (1) not routed   not run    383,882
 R22    1b2e520   tpg_top     cts       +0.019 (1)   0            +0.150 (1) 14 (5)       not run    378,932
-R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       14,465 (6) not recorded
+R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       449 (6)    not recorded
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -64,8 +64,8 @@ is the tree stage's. (3) detailed routing stopped at iteration 9, not
 converging. (4) the global route did not converge and was stopped after
 three rounds of 50 iterations. (5) congested cells of the flow's global
 route, one track over each; 22 after antenna repair. (6) the detailed
-router's violations after its third pass (26,159, 14,632 and 14,465), when
-the run was stopped.
+router's violations after its eighth pass (26,159 after the first), with
+two passes left when the session ended.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be

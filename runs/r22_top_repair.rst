@@ -106,10 +106,9 @@ registers. The top's limit is 30 (``ROUTE_OVERFLOW_LIMIT``). The slice
 allows no congestion and skips the step; its route stage ran again at the
 new script and its database came out byte for byte the same.
 
-The first detailed route of these files (8 threads) took 17 minutes for
-its first pass and left 26,159 violations, mostly Metal2 shorts and
-spacing. The next two passes took about 10 minutes each and left 14,632,
-then 14,465, and the run was stopped there to try the sparser arrangement
+The first detailed route of these files (8 threads) left 26,159
+violations after its first pass, mostly Metal2 shorts and spacing, then
+14,632 and 14,465, and was stopped there to try the sparser arrangement
 below::
 
    Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..l1
@@ -124,8 +123,29 @@ differently after the small change (2,464 ``nand2_1`` against 2,222, 1,157
 14,618), and the tree stage's global route demand is 334,147 against
 307,269 for R20's RTL. A trial with the input registers in every other row
 (in columns of 16 um) left 37 congested cells on the first global route,
-more than the stacked rows' 14, and was not pursued. A second run of the
-committed files (7 threads) was routing in detail when this was written.
+more than the stacked rows' 14, and was not pursued.
+
+A second run of the committed files (7 threads) repeated the first three
+passes to the violation, then went on:
+
+====== ============ ================
+Pass   Violations   Elapsed (router)
+====== ============ ================
+0      26,159       13:10
+1      14,632       11:32
+2      14,465       11:59
+3      1,856        9:34
+4      826          8:02
+5      597          5:20
+6      523          2:47
+7      449          2:42
+====== ============ ================
+
+With ``DRT_END_ITERATION`` at 10 it has two passes left, and at this rate
+it ends far above the 50 violations that the route passes on to the ECO
+stage, so the route stage will stop. Its last violations, their layers and
+places were not read. R17's route of R20's netlist came down to 2
+violations in 10 passes.
 
 Sign-off of the slices
 ----------------------

@@ -39,8 +39,10 @@ configurations, rebuilt from an empty build folder, gave SIGNOFF PASS with
 R20's figures. The top, rebuilt from synthesis, needed three flow repairs
 to reach detailed routing (its input registers held above their pins
 through global placement, a congestion limit of 30 cells, and a global
-route after antenna repair), and its detailed route had not ended when
-these figures were written. Until it is, the
+route after antenna repair). Its detailed route converges slowly (449
+violations after 8 of its 10 passes, against 2 after 10 for R20's
+netlist), so it will end above the 50 that the route passes on to the
+ECO stage. Until it is, the
 released layout is 1.1's, with the faults, and the targets below are
 R20's.
 
@@ -177,7 +179,14 @@ Other targets:
 
 ## Open items
 
-- The top with the repaired RTL is not signed off yet (run R22, see Status).
+- The top with the repaired RTL is not routed or signed off (run R22, see
+  Status). ABC maps the flat top differently after the small change
+  (14,937 cells without buffers and ties against 14,618), and its global
+  route demand after the tree is 9% higher than R20's. More detailed-route
+  passes, moving demand from Metal2 to Metal4 and Metal5 (each about 15%
+  used on the global routes), or synthesis that keeps the unchanged logic's
+  mapping are what is left to try, then `make signoff` and the release
+  runs.
 - The slice's port budgets (2.0 ns for the top's side of every wide port)
   are derived for registers at the junction, 1.05 mm from the farthest
   wide pin. In the first placed top of R22 the distribution registers sat
