@@ -42,9 +42,8 @@ through global placement, a congestion limit of 30 cells, and a global
 route after antenna repair). Its detailed route converges slowly (449
 violations after 8 of its 10 passes, against 2 after 10 for R20's
 netlist), so it will end above the 50 that the route passes on to the
-ECO stage. Until it is, the
-released layout is 1.1's, with the faults, and the targets below are
-R20's.
+ECO stage. Until the repaired top is signed off, the released layout is
+1.1's, with the faults, and the targets below are R20's.
 
 **Release 1.1: signed off.** All four configurations give SIGNOFF PASS under
 the release bars: the closed slice, the closed top, the slice with the late
