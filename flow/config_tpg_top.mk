@@ -26,6 +26,11 @@ export PIN_FILE := flow/tpg_top.pins
 export PIN_STRAP_CLEARANCE := 1.5
 export MAX_ROUTING_LAYER := TopMetal1
 export BLACK_BOX_LIBS := $(SLICE_LIB_SLOW)
+# Each code lane's port cell is a delay cell over its pin, which meets the
+# input register's hold time without a hold buffer (global placement); the
+# 256 cells are dealt over this many rows, seven lanes apart in a row
+export CODE_PORT_CELL := sg13g2_dlygate4sd3_1
+export CODE_PORT_ROWS := 7
 # The spine and the strip need more of Metal2 to TopMetal1 than the slice.
 # The spine is 80 to 99% full of cells along its length, most at its south
 # end below the 326 pins. With 30% kept back on Metal2, 15% on Metal3 and 5%

@@ -171,6 +171,34 @@ if {$::env(ROUTE_OVERFLOW_LIMIT) > 0} {
   }
   set antennas [check_antennas]
   puts "$level: $antennas antenna nets on the new global routes"
+  # Repair those too and route again, until the global routes leave none.
+  # Run R23 left the 64 of them to the detailed router, which left 70 antenna
+  # nets; their 75 diodes reopened 4,391 violations around them.
+  set rounds 0
+  while {$antennas > 0 && $rounds < $::env(ANTENNA_ITERATIONS)} {
+    incr rounds
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    global_connect
+    set violations [check_placement -verbose]
+    if {$violations > 0} {
+      error "route: $violations placement violations after antenna repair round $rounds"
+    }
+    file delete -force $build/reports/route_congestion_antenna.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+      -congestion_report_file $build/reports/route_congestion_antenna.rpt
+    set overflowed 0
+    if {[file exists $build/reports/route_congestion_antenna.rpt]} {
+      set handle [open $build/reports/route_congestion_antenna.rpt]
+      set overflowed [regexp -all -line {^violation type} [read $handle]]
+      close $handle
+    }
+    if {$overflowed > $::env(ROUTE_OVERFLOW_LIMIT)} {
+      write_db $build/route_failed.odb
+      error "route: $overflowed congested cells after antenna repair round $rounds, more than $::env(ROUTE_OVERFLOW_LIMIT), see $build/reports/route_congestion_antenna.rpt"
+    }
+    set antennas [check_antennas]
+    puts "$level: antenna round $rounds, $overflowed congested cells, $antennas antenna nets on the new global routes"
+  }
   elapsed $step "global route after antenna repair"
 }
 write_db $build/route_global.odb
