@@ -361,18 +361,35 @@ global routes (``ROUTE_OVERFLOW_LIMIT``): the repaired top of run R22 left
 14 on the first and 22 on the route after antenna repair, each one track
 over, and where congestion is allowed the route stage routes globally once
 more after antenna repair, since the detailed router refuses guides that
-the antenna repair's own routes mark as congested. The top's detailed
-route runs up to 30 passes (``DRT_END_ITERATION``) and leaves at most 50
-violations to the ECO stage (``ROUTE_VIOLATIONS_TO_ECO``).
+the antenna repair's own routes mark as congested. Each such global route
+leaves new antenna nets, so the route stage repairs them and routes
+globally again, up to ``ANTENNA_ITERATIONS`` (five) rounds. In run R24 the
+global route after antenna repair left 37 antenna nets and the five rounds
+left 24, 14, 18, 13 and 17; the detailed route left 23, which one repair
+round after it cleared. R23, without these rounds, left 64 to the detailed
+router, which left 70, and their 75 diodes reopened 4,391 violations. The
+top's detailed route runs up to 30 passes (``DRT_END_ITERATION``) and
+leaves at most 50 violations to the ECO stage
+(``ROUTE_VIOLATIONS_TO_ECO``).
 
-The top's 256 code input registers are stacked above their pins, two rows
-up, in columns of 16 um, and held there through global placement
+The top's 256 code input registers are stacked above their pins in columns
+of 16 um from the eighth row up, and held there through global placement
 (``flow/global_place.tcl``): left to the global placer, some went up to
-the junction and the spine's global route overflowed (R22). The stack
-fills the band above the code pins, so the code lanes' port buffers and
-hold buffers lay 91 um and 159 um from their pins on average after the
-tree stage, many of them in front of the frame bus's pins, where the
-repaired top's detailed route spent most of its passes (run R23).
+the junction and the spine's global route overflowed (R22). Each code
+lane's port cell is a delay cell (``CODE_PORT_CELL``,
+``sg13g2_dlygate4sd3_1``) instead of a ``sg13g2_buf_2``, fixed over its pin
+through global placement, with the lanes dealt over the first seven rows in
+turn (``CODE_PORT_ROWS``); the delay cell gives the lane the hold delay
+that a port buffer and a hold buffer gave before. With the registers two
+rows up and ``sg13g2_buf_2`` port buffers (R23), the port buffers and the
+hold buffers of 182 lanes lay 91 um and 159 um from their pins on average
+after the tree stage, many in front of the frame bus's pins, where the
+detailed route spent most of its 31 passes. In R24 the place stage's
+legalizer still moved many port cells off their pins (56 um from the pin
+on average after the tree stage, 177 of 256 more than 30 um). No lane had
+a hold buffer after the tree stage; the route stage's hold repair on the
+global routes gave 54 lanes one (115 um from the pin on average). The
+detailed route ended at 0 violations after 17 passes.
 
 Wire corners
 ~~~~~~~~~~~~
