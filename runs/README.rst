@@ -52,6 +52,7 @@ R22    96baf75   tpg_top     cts (4)   -0.432 (1)   -4.470 (1)   +0.177 (1) not 
 R22    1b2e520   tpg_top     cts       +0.019 (1)   0            +0.150 (1) 14 (5)       not run    378,932
 R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       204 (6)    not recorded
 R23    09c27d3   tpg_top     route     not run      not run      not run    22 (5)       12 (7)     not recorded
+R24    9fad283   tpg_top     route     +0.222 (2)   0            -0.092 (2) 18 (5)       0          387,960 (8)
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -68,7 +69,10 @@ route, one track over each; 22 after antenna repair. (6) the detailed
 router's violations after its tenth pass (26,159 after the first); the
 route ended with the session. (7) after all 31 passes, before antenna
 repair; the route after antenna repair was at 701 after four passes when
-recorded.
+recorded. (8) R24's hold on the global routes
+after repair left 4 endpoints at each corner to the ECO stage; the
+congested cells are those of the last global route after antenna repair;
+the cell area is the route stage's.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -92,6 +96,7 @@ Records of the runs that decided something:
 - ``r21_trials.rst``: trials of a tuned hook-up of the ring's new flops and a clock tuning step, not signed off (R21).
 - ``r22_top_repair.rst``: the top's RTL repaired (configuration copy at an apply, start detection across ``rst_n``), both slices signed off again, and the top's rebuild (R22).
 - ``r23_top_route.rst``: the repaired top's detailed route with 30 passes, where its last violations lie, placements of the code bus tried, and the slices' release runs (R23).
+- ``r24_top_route.rst``: the repaired top routed to 0 violations, with delay cells as the code lanes' port cells and antenna repair on every global route (R24).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):

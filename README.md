@@ -37,19 +37,22 @@ old RTL. The slice's RTL did not change. In run R22
 ([runs/r22_top_repair.rst](runs/r22_top_repair.rst)) both slice
 configurations, rebuilt from an empty build folder, gave SIGNOFF PASS with
 R20's figures, and their release runs passed in R23. The top, rebuilt
-from synthesis, needed three flow repairs to reach detailed routing (its
-input registers held above their pins through global placement, a
-congestion limit of 30 cells, and a global route after antenna repair).
-Its detailed route converges slowly: with up to 30 passes (run R23,
-[runs/r23_top_route.rst](runs/r23_top_route.rst)) it left 204 violations
-after 10 passes, 118 after 13 to 15 and 12 after all 31 (4 h 24 min),
-where R20's netlist routed to 2 in 10. The route stage then repaired 70
-antenna nets with 75 diodes and routed again, which reopened 4,391
-violations (701 after four passes); that route was still running when
-these figures were written, so the top has not reached its ECO stage. After pass 13 nearly all of the violations lay in
-front of the frame bus's pins, where the code lanes' port and hold buffers, which find
-no room by their own pins under the stack of input registers, were pushed
-(see Open items). Until the repaired top is signed off, the released
+from synthesis, needed flow repairs to reach detailed routing (its input
+registers held above their pins through global placement, a congestion
+limit of 30 cells, and a global route after antenna repair). With those
+alone its detailed route converged slowly (run R23,
+[runs/r23_top_route.rst](runs/r23_top_route.rst): 12 violations after 31
+passes, 4 h 24 min, then 4,391 reopened by 75 antenna diodes), with its
+last violations in front of the frame bus's pins, where the code lanes'
+port and hold buffers had been pushed. Run R24
+([runs/r24_top_route.rst](runs/r24_top_route.rst), commit 9fad283) makes
+each code lane's port cell a delay cell fixed over its pin through global
+placement, and repairs antennas on every global route: its detailed route
+ended at 0 violations after 17 passes (2 h 25 min), and at 0 again after
+one antenna repair round; the route stage left hold at -0.092 ns (slow)
+and -0.064 ns (fast) on 4 endpoints each to the ECO stage. The top's ECO,
+final and GDS stages and its sign-off are not yet run on R24 (see Open
+items). Until the repaired top is signed off, the released
 layout is 1.1's, with the faults, and the targets below are R20's.
 
 **Release 1.1: signed off.** All four configurations give SIGNOFF PASS under
@@ -186,32 +189,18 @@ Other targets:
 
 ## Open items
 
-- The top with the repaired RTL is not routed or signed off (runs R22 and
-  R23, see Status). ABC maps the flat top differently after the small
-  change (14,937 cells without buffers and ties against 14,618), and the
-  tree stage's global route demand is 9% higher than R20's. In R23 the
-  detailed route stayed at 118 violations for passes 12 to 14 and ended
-  at 12 after 31 passes, but the route after antenna repair reopened
-  4,391 in its first pass (still running); after pass 13, 105 of the 118 lay at
-  x = 1555 to 1600 um, y < 60 um, in front of the pins
-  `frame_data[0]` to `frame_data[28]`. The cells there are mostly the
-  code bus's port buffers and the hold buffers of its lanes: the stack of
-  input registers fills the band above the code pins, so the port buffers
-  sat 91 um and the hold buffers 159 um from their pins on average after
-  the tree stage. Seven placements of the code lanes and one change of
-  their clock were tried (R23's record). Six placements were stopped at
-  the tree stage or the global route, with the lanes' hold buffers no
-  nearer their pins, the global route worse or the legalizer failing. One
-  (five more rows under the stack) kept the port buffers by their pins but
-  moved every lane's hold buffer away, and its detailed route was behind
-  R23's after nine passes (513 violations against 441) when it was
-  stopped. The lanes need
-  hold buffers because the input registers' clock arrives after the mean
-  arrival that the input delay counts from; a trial that took that clock
-  0.11 ns earlier left the lanes without hold buffers but put more on the
-  next stage's paths, in the same corner. What is left to try: room for
-  the lanes' buffers kept free by their pins until hold repair, or the
-  frame bus's pins moved away from the code bus's.
+- The top with the repaired RTL is routed (run R24, 0 violations, 0
+  antenna nets) but its ECO, final and GDS stages, `make eco-top`, `make
+  signoff` and the release runs of the two tops are not yet run on it.
+  R24's route stage left hold at -0.092 ns (slow) and -0.064 ns (fast) on
+  4 endpoints each, on paths from the slices' detail returns and arrival
+  data into the top's registers: the tree changed with the placement, and
+  the top's registers now take the clock 0.25 ns later on average than in
+  R23. The code lanes' delay port cells did not stay over their pins (the
+  place stage's legalizer moved most of them, 56 um on average), and 54
+  lanes still got a hold buffer at the route stage; the antenna rounds on
+  the global routes do not reach zero (each global route leaves new
+  antenna nets). R24's record lists these.
 - The slice's port budgets (2.0 ns for the top's side of every wide port)
   are derived for registers at the junction, 1.05 mm from the farthest
   wide pin. In the first placed top of R22 the distribution registers sat
