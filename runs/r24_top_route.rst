@@ -144,3 +144,29 @@ hold buffers                        182     2
 frame bus's output buffers          20      25
 placement repair buffers            38      28
 =================================== ======= =======
+
+ECO stage
+---------
+
+The build went on to the ECO stage (``flow/eco.tcl``) on R24's route.
+Before repair, on its own extraction, the top read setup +0.237 ns and
+hold -0.123 ns (7 endpoints) at the slow corner, setup +2.604 ns and hold
+-0.088 ns (11 endpoints) at the fast corner, with 80 checks inside the
+ECO's margins. The repair changed 173 cells (159 new ``sg13g2_buf_1`` hold
+buffers, the rest resized or moved; the legalizer moved a new cell up to
+79.8 um) and removed the routes of 329 nets. R18's ECO changed 62 cells.
+Its detailed route gave 4,929, 1,247, 1,195, 419, 239, 191, 110 and 93
+violations after passes 0 to 7 (about 40 minutes), then 92 and 92 after
+passes 8 and 9, 32 minutes each, and was stopped with the session's time
+left, so R24 has no ECO, final or GDS database.
+
+Where the ECO's cells and violations lie: the same repair, run again on
+a copy of ``route.odb`` and stopped before its detailed route, made the
+same 173 changes (160 new cells, 13 resized); 109 of them lie at x = 1200 to
+1700 um, y = 600 to 1000 um, the junction, the most (27) in the 100 um
+square at x = 1200, y = 700 um. A diagnostic detailed route of that
+database with a DRC report per pass (6 threads, not part of the flow)
+gave the same counts as the flow's up to pass 3; after pass 3, 419
+violations (189 on Metal2, 94 on Metal5, 80 on Metal3, 56 on Metal4) lay
+at x = 1300 to 1650 um, y = 650 to 950 um, most on nets of the slices'
+detail returns (``det_ret_codes``) and the sorter's energies.

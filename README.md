@@ -50,9 +50,12 @@ each code lane's port cell a delay cell fixed over its pin through global
 placement, and repairs antennas on every global route: its detailed route
 ended at 0 violations after 17 passes (2 h 25 min), and at 0 again after
 one antenna repair round; the route stage left hold at -0.092 ns (slow)
-and -0.064 ns (fast) on 4 endpoints each to the ECO stage. The top's ECO,
-final and GDS stages and its sign-off are not yet run on R24 (see Open
-items). Until the repaired top is signed off, the released
+and -0.064 ns (fast) on 4 endpoints each to the ECO stage. R24's ECO
+stage did not end: it added 159 hold buffers, most of them at the
+junction, and its detailed route of the 329 changed nets stayed at 93 and
+92 violations after passes 7 to 9 (32 minutes a pass) and was stopped. The
+top's final and GDS stages and its sign-off are not yet run on R24 (see
+Open items). Until the repaired top is signed off, the released
 layout is 1.1's, with the faults, and the targets below are R20's.
 
 **Release 1.1: signed off.** All four configurations give SIGNOFF PASS under
@@ -190,8 +193,16 @@ Other targets:
 ## Open items
 
 - The top with the repaired RTL is routed (run R24, 0 violations, 0
-  antenna nets) but its ECO, final and GDS stages, `make eco-top`, `make
-  signoff` and the release runs of the two tops are not yet run on it.
+  antenna nets) but its ECO stage did not end, and its final and GDS
+  stages, `make eco-top`, `make signoff` and the release runs of the two
+  tops are not yet run on it. The ECO stage's hold repair (margin 0.04 ns
+  on the extracted routes) changed 173 cells, 159 of them new
+  `sg13g2_buf_1` hold buffers, most at the junction (x = 1200 to 1700 um,
+  y = 600 to 1000 um); its detailed route of the 329 changed nets gave
+  4,929, 1,247, 1,195, 419, 239, 191, 110, 93, 92 and 92 violations, the
+  last passes 32 minutes each, and was stopped. A diagnostic copy of that
+  route put 419 violations after its fourth pass at the junction, on the
+  slices' detail returns and the sorter's energies.
   R24's route stage left hold at -0.092 ns (slow) and -0.064 ns (fast) on
   4 endpoints each, on paths from the slices' detail returns and arrival
   data into the top's registers: the tree changed with the placement, and
