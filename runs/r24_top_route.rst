@@ -152,9 +152,9 @@ The build went on to the ECO stage (``flow/eco.tcl``) on R24's route.
 Before repair, on its own extraction, the top read setup +0.237 ns and
 hold -0.123 ns (7 endpoints) at the slow corner, setup +2.604 ns and hold
 -0.088 ns (11 endpoints) at the fast corner, with 80 checks inside the
-ECO's margins. The repair changed 173 cells (159 new ``sg13g2_buf_1`` hold
-buffers, the rest resized or moved; the legalizer moved a new cell up to
-79.8 um) and removed the routes of 329 nets. R18's ECO changed 62 cells.
+ECO's margins. The repair changed 173 cells (160 new cells, 159 of them
+``sg13g2_buf_1`` hold buffers, and 13 resized; the legalizer moved a cell
+up to 79.8 um) and removed the routes of 329 nets. R18's ECO changed 62 cells.
 Its detailed route gave 4,929, 1,247, 1,195, 419, 239, 191, 110 and 93
 violations after passes 0 to 7 (about 40 minutes), then 92 and 92 after
 passes 8 and 9, 32 minutes each, and was stopped with the session's time
