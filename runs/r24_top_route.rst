@@ -170,3 +170,27 @@ gave the same counts as the flow's up to pass 3; after pass 3, 419
 violations (189 on Metal2, 94 on Metal5, 80 on Metal3, 56 on Metal4) lay
 at x = 1300 to 1650 um, y = 650 to 950 um, most on nets of the slices'
 detail returns (``det_ret_codes``) and the sorter's energies.
+After pass 6 the same diagnostic route had 110 violations (96 shorts, 14
+spacing faults) in two spots: 37 at x = 1320 to 1340 um, y = 660 to
+680 um, at the north-east corner of ``u_slice0``'s pin edge, on the nets
+of its detail returns, where the ECO put 8 of its new cells (y = 714 to
+718 um); and 65 at x = 1600 to 1640 um, y = 800 to 840 um, where it put
+one. The diagnostic route was stopped there.
+
+Why the hold misses are left to the ECO stage
+---------------------------------------------
+
+The route stage's hold repair on the global routes stopped with
+RSZ-0064 ("Unable to repair all hold checks within margin") after 15 hold
+buffers, with 205 endpoints inside its 0.05 ns margin, at -0.126 ns on
+``u_detail_request.return_codes[20]_reg/D``. A trial of the route stage
+with ``ROUTE_HOLD_MARGIN=0.1`` on the command line, from R24's tree stage
+and stopped before the detailed route, found 782 endpoints inside the
+margin, put in 56 hold buffers and stopped at the same endpoint with the
+same -0.126 ns. The paths are the slices' detail returns into the top's
+gated ``return_clk`` registers at the junction, which take the clock
+0.28 ns after the tree's mean at the slow corner on estimated wires
+(3.28 ns against 3.00 ns; R23: 2.97 ns against 2.76 ns), while the
+slices' ``clk`` pins came 0.10 to 0.28 ns later than in R23. Why the
+resizer stops there was not read per path; the missing hold is a matter
+of the tree, not of more buffers at the junction.

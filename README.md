@@ -202,7 +202,15 @@ Other targets:
   4,929, 1,247, 1,195, 419, 239, 191, 110, 93, 92 and 92 violations, the
   last passes 32 minutes each, and was stopped. A diagnostic copy of that
   route put 419 violations after its fourth pass at the junction, on the
-  slices' detail returns and the sorter's energies.
+  slices' detail returns and the sorter's energies, and 110 after its
+  seventh in two spots (one at `u_slice0`'s pin corner). The route
+  stage's own hold repair stops at -0.126 ns on the slices' detail returns
+  into the top's gated `return_clk` registers (RSZ-0064), at a margin of
+  0.05 ns (15 buffers) and of 0.1 ns (56 buffers, a trial) alike: those
+  registers take the clock 0.28 ns after the tree's mean. What is left to
+  do is in the tree (the gated return registers against the slices' clock
+  pins), so that the route stage meets hold before the detailed route and
+  the ECO changes few cells.
   R24's route stage left hold at -0.092 ns (slow) and -0.064 ns (fast) on
   4 endpoints each, on paths from the slices' detail returns and arrival
   data into the top's registers: the tree changed with the placement, and
