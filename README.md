@@ -201,9 +201,9 @@ Other targets:
   y = 600 to 1000 um); its detailed route of the 329 changed nets gave
   4,929, 1,247, 1,195, 419, 239, 191, 110, 93, 92 and 92 violations, the
   last passes 32 minutes each, and was stopped. A diagnostic copy of that
-  route put 419 violations after its fourth pass at the junction, on the
-  slices' detail returns and the sorter's energies, and 110 after its
-  seventh in two spots (one at `u_slice0`'s pin corner). The route
+  route put 419 violations after pass 3 at the junction, on the
+  slices' detail returns and the sorter's energies, and 110 after
+  pass 6 in two spots (one at `u_slice0`'s pin corner). The route
   stage's own hold repair stops at -0.126 ns on the slices' detail returns
   into the top's gated `return_clk` registers (RSZ-0064), at a margin of
   0.05 ns (15 buffers) and of 0.1 ns (56 buffers, a trial) alike: those
