@@ -223,8 +223,8 @@ Let T be the ``clk_ring`` edge that makes a change: the edge at which
 ``ring_update`` is sampled, or the rise of ``rst_ring_n``. The new values
 are in force for every crossing whose beat 0 is in a cycle that ends at least
 14 ``clk`` periods after T, unless a later change has its T at least two
-periods before that cycle ends, and for no crossing whose beat 0 ends less
-than 9 periods after T. A crossing in between can take either, and the frame
+periods before that cycle ends or ``rst_ring_n`` falls before that cycle
+ends, and for no crossing whose beat 0 ends less than 9 periods after T. A crossing in between can take either, and the frame
 header's module ID shows which.
 
 After ``rst_n`` the top copies the configuration once and applies it with
