@@ -16,6 +16,23 @@ MODES := func shift
 
 include flow/config.mk
 CONFIG_FILES := flow/config.mk $(LEVEL_CONFIG)
+# Settings of a level's ECO stage alone, in a file of their own that only the
+# ECO stage's stamp reads, so that changing them reruns the ECO and not the route.
+# Their defaults stand here, so that a level without such a file never takes
+# another level's values from the environment of the make that called it.
+export ECO_CLOCK_TAPS :=
+export ECO_SECOND_ROUND := 0
+export ECO2_SETUP_MARGIN :=
+export ECO2_HOLD_MARGIN :=
+ECO_CONFIG := $(wildcard flow/eco_$(LEVEL).mk)
+ifneq ($(ECO_CONFIG),)
+include $(ECO_CONFIG)
+endif
+# and those of its second ECO stage, read by that stage's stamp alone
+ECO2_CONFIG := $(wildcard flow/eco2_$(LEVEL).mk)
+ifneq ($(ECO2_CONFIG),)
+include $(ECO2_CONFIG)
+endif
 
 BUILD_DIR := build/$(LEVEL)
 export LEVEL THREADS SDC SDC_MODE BUILD_DIR PLATFORM_DIR
@@ -176,7 +193,7 @@ ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_MARGIN ECO_RULES_ROU
 
 $(BUILD_DIR)/eco.sha1: $(BUILD_DIR)/route.odb FORCE
 	@echo "$(call settings,$(ECO_SETTINGS))" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/route.odb flow/eco.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+	  $(BUILD_DIR)/route.odb flow/eco.tcl $(RCX_RULES) $(BACKEND_INPUTS) $(ECO_CONFIG)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	@echo "== $(LEVEL): eco"
@@ -187,10 +204,27 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha1
 	  ECO_STEP=repair ECO_ROUND=rules $(OPENROAD) flow/eco.tcl 2>&1 | $(call progress,rules); \
 	fi
 
-# Fill, final database, netlist and DEF, and extracted timing
-$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/eco.odb FORCE
+# Second timing ECO on the first one's routed result, where the level asks for it
+ECO2_SETTINGS := ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN FLOW_MAX_TRANSITION EST_CAP_SCALE_SLOW ROUTE_VIOLATIONS_TO_ECO \
+  GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION TNS_END_PERCENT \
+  SDC_MODE MAX_ROUTING_LAYER RC_SCALE_SLOW RC_SCALE_FAST
+
+$(BUILD_DIR)/eco2.sha1: $(BUILD_DIR)/eco.odb FORCE
+	@echo "$(call settings,$(ECO2_SETTINGS))" | flow/stamp.sh $@ \
+	  $(BUILD_DIR)/eco.odb flow/eco2.tcl $(RCX_RULES) $(BACKEND_INPUTS) $(ECO2_CONFIG)
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sha1
+	@echo "== $(LEVEL): eco2"
+	@ECO_STEP=extract $(OPENROAD) flow/eco2.tcl 2>&1 | $(call progress,eco2_extract)
+	@ECO_STEP=repair $(OPENROAD) flow/eco2.tcl 2>&1 | $(call progress,eco2)
+
+# Fill, final database, netlist and DEF, and extracted timing, from the last ECO stage
+FINAL_FROM := $(if $(filter 1,$(ECO_SECOND_ROUND)),eco2,eco)
+export FINAL_FROM
+
+$(BUILD_DIR)/final.sha1: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@echo "$(call settings,FILL_CELLS SDC_MODE)" | flow/stamp.sh $@ \
-	  $(BUILD_DIR)/eco.odb flow/finish.tcl $(RCX_RULES) $(BACKEND_INPUTS)
+	  $(BUILD_DIR)/$(FINAL_FROM).odb flow/finish.tcl $(RCX_RULES) $(BACKEND_INPUTS)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha1
 	@echo "== $(LEVEL): final"

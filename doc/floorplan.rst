@@ -486,6 +486,36 @@ resized one cell and rerouted three nets, which took the worst setup slack
 at maximum RC from -0.048 ns to +0.053 ns, with the detailed router's pass
 over the whole design taking about three minutes.
 
+Settings that only the ECO stages use may stand in a file of the level's
+own, ``flow/eco_LEVEL.mk`` for the ECO stage and ``flow/eco2_LEVEL.mk`` for
+the second one, which only that stage's stamp reads: a change there reruns
+the ECO, final and GDS stages on the routed database, and not the route. The
+top has both.
+
+Clock taps (``ECO_CLOCK_TAPS``) are pairs of a clock gate and a number of
+delay buffers. Before its repair, the ECO stage moves the gate's clock pin
+that many of the tree stage's delay buffers (``delaybuf_*``) up its chain,
+so that the gate's registers take the clock earlier, and routes the old and
+the new clock net again with the repair's nets; it stops with an error if a
+skipped driver is not such a buffer. The tree stage balances the top's gated
+branches against the slices' clock pins with chains of these buffers. In run
+R24 it gave the gate of slice 0's detail returns three of them behind the
+split of its leaf, 0.28 ns after the tree's mean, and the returns from
+``u_slice0`` missed hold by up to 0.123 ns (slow) on the routed database;
+the ECO's hold repair then placed 45 buffers at the slice's pin corner, where
+its detailed route stopped at 92 violations. The top skips two of the three
+(``flow/eco_tpg_top.mk``), and its ECO repairs slew without the margin of
+the level settings.
+
+A level may ask for a second timing ECO (``ECO_SECOND_ROUND``, stage
+``eco2``, ``flow/eco2.tcl``). It extracts the first ECO stage's routed
+result, repairs the flow's slew and load limits and every endpoint inside
+``ECO2_SETUP_MARGIN`` and ``ECO2_HOLD_MARGIN`` on that extraction, and routes
+the changed nets as the first does; the final stage then starts from its
+database. The first stage sizes its new buffers on wires it cannot time
+until they are routed: in run R25, a slew buffer of its rules round drove
+0.21 pF at 1.34 ns once routed, and left one sorter path at -0.120 ns.
+
 Detailed routing, fill and stream-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -557,6 +587,7 @@ place             ``place.odb``          repair, legal placement, setup repair
 cts               ``cts.odb``            clock trees, SRAM clock branch, setup and hold repair
 route             ``route.odb``          channel preparation, global route, repair, antennas, detailed route
 eco               ``eco.odb``            timing ECO on the extracted routed database
+eco2              ``eco2.odb``           second timing ECO on the first one's extraction, where the level asks
 final             ``final.odb``          fill, ``final.def``, ``final.v``, ``final_*.spef``
 gds               ``final.gds``          stream-out with the cells' and SRAMs' layouts
 ================= ====================== ==========================================

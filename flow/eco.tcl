@@ -66,6 +66,9 @@ if {$round eq "eco" && [file exists $build/reports/route_drc.rpt]} {
 }
 puts "$level: eco [dict size $drc_nets] nets with router violations"
 
+# Clock taps of the level, if any (see below)
+set taps [expr {[info exists ::env(ECO_CLOCK_TAPS)] ? $::env(ECO_CLOCK_TAPS) : ""}]
+
 # A second round repairs only the slew and load limits that the first round's
 # new nets break once routed, since the repair sized them on estimated wires
 if {$round eq "rules"} {
@@ -78,7 +81,7 @@ if {$round eq "rules"} {
 } else {
   set before [misses]
   puts "$level: eco $before corner checks or design rules inside the margins"
-  if {$before == 0 && [dict size $drc_nets] == 0} {
+  if {$before == 0 && [dict size $drc_nets] == 0 && $taps eq ""} {
     save_stage eco
     elapsed $start eco
     exit
@@ -96,6 +99,41 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -start_incremental
+
+# Move each listed clock gate's clock pin up its chain of the tree's delay
+# buffers (ECO_CLOCK_TAPS: pairs of gate instance and number of buffers
+# skipped), so that its registers take the clock earlier; the old and the new
+# clock net are routed again with the repair's nets
+set tap_nets {}
+if {$round eq "eco"} {
+  foreach {gate skip} $taps {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $gate]]
+    if {$inst eq "NULL"} {
+      error "eco: clock tap: no instance $gate"
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [set old [$iterm getNet]] eq "NULL"} {
+      error "eco: clock tap: $gate has no connected CLK pin"
+    }
+    set net $old
+    for {set i 0} {$i < $skip} {incr i} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        error "eco: clock tap: $gate: the driver of [$net getName] is not a delay buffer of the tree"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set tap_nets [$old getName] $old
+    dict set tap_nets [$net getName] $net
+    set pin [get_pins $gate/CLK]
+    disconnect_pin [$old getName] $pin
+    connect_pin [$net getName] $pin
+    puts "$level: eco clock tap $gate from [$old getName] to [$net getName], $skip delay buffers skipped"
+  }
+  if {[dict size $tap_nets] > 0} {
+    report_corners ${round}_taps
+  }
+}
 set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 # Keep a margin where the level asks for one, since the nets that the repair
 # changes are timed on estimates until they are routed and extracted
@@ -146,7 +184,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set nets [dict merge $nets $drc_nets]
+set nets [dict merge $nets $drc_nets $tap_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

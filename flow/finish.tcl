@@ -4,7 +4,8 @@ source flow/common.tcl
 source flow/corners.tcl
 set start [clock seconds]
 read_corners
-read_db $build/eco.odb
+# From the last ECO stage of the level (FINAL_FROM: eco, or eco2 where the level runs a second)
+read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}].odb
 set block [ord::get_db_block]
 
 # Rename each net that carries a port's name but does not reach that port.
