@@ -53,6 +53,7 @@ R22    1b2e520   tpg_top     cts       +0.019 (1)   0            +0.150 (1) 14 (
 R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       204 (6)    not recorded
 R23    09c27d3   tpg_top     route     not run      not run      not run    22 (5)       12 (7)     not recorded
 R24    9fad283   tpg_top     route     +0.222 (2)   0            -0.092 (2) 18 (5)       0          387,960 (8)
+R25    4761840   tpg_top     final     +0.119 (1)   0            +0.028 (1) 18 (5)       0          388,762 (9)
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -72,7 +73,9 @@ repair; the route after antenna repair was at 701 after four passes when
 recorded. (8) R24's hold on the global routes
 after repair left 4 endpoints at each corner to the ECO stage; the
 congested cells are those of the last global route after antenna repair;
-the cell area is the route stage's.
+the cell area is the route stage's. (9) R24's route, through the ECO
+stage with a clock tap, its rules round and a second ECO stage; hold is the
+fast corner's.
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
@@ -97,12 +100,13 @@ Records of the runs that decided something:
 - ``r22_top_repair.rst``: the top's RTL repaired (configuration copy at an apply, start detection across ``rst_n``), both slices signed off again, and the top's rebuild (R22).
 - ``r23_top_route.rst``: the repaired top's detailed route with 30 passes, where its last violations lie, placements of the code bus tried, and the slices' release runs (R23).
 - ``r24_top_route.rst``: the repaired top routed to 0 violations, with delay cells as the code lanes' port cells and antenna repair on every global route (R24).
+- ``r25_top_eco.rst``: the repaired top through its ECO stages, with a clock tap ahead of slice 0's detail returns and a second timing ECO (R25).
 - ``f01_function.rst``: the testbench on the RTL as Yosys reads it, and from random starts.
 
 Layout pictures after placement, from R04 (slice) and R05 (top):
 ``tpg_slice_place.png`` and ``tpg_top_place.png``; after routing, from R13
-(slice, the same layout as R15's) and R15's second ECO run (top):
-``tpg_slice_route.png`` and ``tpg_top_route.png``. The released slice and
+(slice, the same layout as R15's) and R25's final database (the repaired
+top): ``tpg_slice_route.png`` and ``tpg_top_route.png``. The released slice and
 top with the late change: ``tpg_slice_release.png`` from R20 and
 ``tpg_top_release.png`` from R19, whose picture R20 repeated byte for
 byte.
