@@ -42,19 +42,19 @@ tpg_top,bench_bank_wait_latency_cycles,26
 tpg_top,bench_crossings_per_kcycle,300
 tpg_top,bench_cycles,3393
 tpg_top,bench_latency_cycles,26
-tpg_top,cell_area_um2,384669
+tpg_top,cell_area_um2,388762
 tpg_top,core_area_um2,5.25817e+06
 tpg_top,die_area_um2,5.25817e+06
-tpg_top,excepted_endpoints,5552
+tpg_top,excepted_endpoints,5556
 tpg_top,exceptions,13
-tpg_top,hold_slack_ns,0.036185
+tpg_top,hold_slack_ns,0.026688
 tpg_top,max_delays_ns,7.485
 tpg_top,period_ns,7.485
-tpg_top,power_mw,109.608
-tpg_top,setup_slack_ns,0.03971
-tpg_top,synth_cells,16775
-tpg_top,timed_endpoints,16860
-tpg_top,wire_length_um,2.29895e+06
+tpg_top,power_mw,108.73
+tpg_top,setup_slack_ns,0.314473
+tpg_top,synth_cells,17100
+tpg_top,timed_endpoints,16863
+tpg_top,wire_length_um,2.42155e+06
 tpg_top_eco,bench_bank_wait_latency_cycles,26
 tpg_top_eco,bench_crossings_per_kcycle,300
 tpg_top_eco,bench_cycles,3873

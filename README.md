@@ -24,113 +24,108 @@ tree's registers), balances its scan chains, repairs the top's last slew
 misses in a second ECO round and writes the top's timing models from flat
 timing.
 
-**Status of main: the top's RTL is repaired and not yet signed off.**
-Release 1.1 is signed off (below), but its top has two faults at the ports,
-both repaired on main since commit 96baf75 (see R10 and R11 in
+**Status of main: the repaired closed top is signed off (run R25,
+commit 4761840); the top reassembled with the late change is in its
+sign-off run.** Release 1.1's top had two faults at the ports, both repaired on
+main since commit 96baf75 (see R10 and R11 in
 [doc/design_review.rst](doc/design_review.rst)): a copy of the
 configuration requested in the cycle of an apply split the crossing (the
 frame named one configuration while the slices computed it with the
 next), and a crossing across the release of `rst_n`, from a source that
 holds `code_first` in every beat, misframed the code bus. The testbench's
 `config_phase`, `ring_reset` and `resets` runs cover both and fail on the
-old RTL. The slice's RTL did not change. In run R22
-([runs/r22_top_repair.rst](runs/r22_top_repair.rst)) both slice
-configurations, rebuilt from an empty build folder, gave SIGNOFF PASS with
-R20's figures, and their release runs passed in R23. The top, rebuilt
-from synthesis, needed flow repairs to reach detailed routing (its input
-registers held above their pins through global placement, a congestion
-limit of 30 cells, and a global route after antenna repair). With those
-alone its detailed route converged slowly (run R23,
-[runs/r23_top_route.rst](runs/r23_top_route.rst): 12 violations after 31
-passes, 4 h 24 min, then 4,391 reopened by 75 antenna diodes), with its
-last violations in front of the frame bus's pins, where the code lanes'
-port and hold buffers had been pushed. Run R24
-([runs/r24_top_route.rst](runs/r24_top_route.rst), commit 9fad283) makes
-each code lane's port cell a delay cell fixed over its pin through global
-placement, and repairs antennas on every global route: its detailed route
-ended at 0 violations after 17 passes (2 h 25 min), and at 0 again after
-one antenna repair round; the route stage left hold at -0.092 ns (slow)
-and -0.064 ns (fast) on 4 endpoints each to the ECO stage. R24's ECO
-stage did not end: it added 159 hold buffers, most of them at the
-junction, and its detailed route of the 329 changed nets stayed at 93 and
-92 violations after passes 7 to 9 (32 minutes a pass) and was stopped. The
-top's final and GDS stages and its sign-off are not yet run on R24 (see
-Open items). Until the repaired top is signed off, the released
-layout is 1.1's, with the faults, and the targets below are R20's.
+old RTL. The slice's RTL did not change; the slice rebuilt byte for byte
+as in R22, whose sign-off figures equal R20's. The repaired top was rebuilt from
+synthesis and routed to 0 violations in run R24
+([runs/r24_top_route.rst](runs/r24_top_route.rst), commit 9fad283: delay
+cells as the code lanes' port cells, antenna repair on every global
+route; R22 and R23 record the runs before it). Run R25
+([runs/r25_top_eco.rst](runs/r25_top_eco.rst)) took R24's routed database
+through the ECO stages at commit 4761840: a clock tap moves the clock
+gate of slice 0's detail returns two of the tree's delay buffers earlier
+(the returns had missed hold by 0.123 ns), the ECO changed 92 cells and
+routed clean in 7 passes, and a second timing ECO on its extraction
+repaired what its unrouted-wire sizing broke (setup -0.120 to +0.119 ns,
+14 cells). `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran on
+that build (below). The tables below give R25's figures for the closed
+top; the slices' figures equal R20's.
 
-**Release 1.1: signed off.** All four configurations give SIGNOFF PASS under
-the release bars: the closed slice, the closed top, the slice with the late
-change and the top reassembled with it. Flat timing of the closed levels and
-of the reassembled top passes 8 of 8 checks, every own script passes
-(among them the scan shift of the late change at both levels and the
-comparison of the top's hand-off models with flat timing), and each of
-them rejects its faulty copy. One aim of
-1.1 is not met: 22, 16 and 9 of the late change's 27 new `clk_ring` flops
-lie outside the closed slice's range of that clock's latency at the slow,
-typical and fast corners, by up to 0.022 ns late and 0.010 ns early, while
-all 59 new `clk` flops lie inside it at every corner (see Open items).
-Since R20, a tuned hook-up of the ring's new flops and a clock tuning step
-after the ECO's route are in the flow as options, not signed off
+**Sign-off of main (R25).** `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` at commit 4761840, on the build of R25 (the
+slice's layout byte for byte R22's, the top from R24's routed database): the closed slice, the slice with the late change and
+the closed top give SIGNOFF PASS; flat timing of the closed levels and of
+the reassembled top passes 8 of 8 checks (closed: setup +0.332 ns at the
+slow corner, hold +0.036 ns at the fast corner; reassembled: +0.172 ns
+and +0.036 ns), every own script passes (among them the scan shift of
+the late change at both levels and the comparison of the top's hand-off
+models with flat timing), and each of them rejects its faulty copy. The
+release runs (`signoff run --release`) of the slices passed; those of the
+tops and the record run of the reassembled top are listed as they stand.
+One aim of release 1.1 is still not met, since the slice with the late
+change is R20's: 22, 16 and 9 of the late change's 27 new `clk_ring`
+flops lie outside the closed slice's range of that clock's latency at the
+slow, typical and fast corners, by up to 0.022 ns late and 0.010 ns
+early, while all 59 new `clk` flops lie inside it at every corner (see
+Open items). A tuned hook-up of the ring's new flops and a clock tuning
+step after the ECO's route are in the flow as options, not signed off
 (`ECO_CLOCK_HOOKUP=tuned ECO_CLOCK_TUNE=1`; trials in
 [runs/r21_trials.rst](runs/r21_trials.rst)); the default is R20's rule.
 
-| Configuration | Record run (`--record`) | Release run (`--release`) |
+| Configuration | Record run R25 (`--record`) | Release run R25 (`--release`) |
 | --- | --- | --- |
 | `signoff/tpg_slice.toml` (closed slice) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/tpg_slice_eco.toml` (slice with the late change) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
-| flat timing, closed levels (`make check-flat-timing`) | PASS, 8 of 8 | |
+| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | running |
+| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | running | not started |
+| flat timing, closed levels (`make check-flat-timing`, in `make own-checks`) | PASS, 8 of 8 | |
 | flat timing, reassembled top (`make check-flat-timing-eco`) | PASS, 8 of 8 | |
 | scan shift of the late change, both levels (`make check-scan-eco`) | PASS, and each faulty copy rejected | |
 | top's hand-off models against flat timing (`make check-models`) | PASS, 4,146 items within 0.05 ns, and the faulty copy rejected | |
 | own scripts (`make own-checks`), and their faulty copies (`make own-checks-fault`) | PASS, PASS | |
 
 The record runs mark the record check not applicable, because they write
-`runs/signoff.csv`; the release runs compare their figures with it. The
-release runs were started by hand, with the command of `make
-signoff-release`, as soon as each record run had ended, so that those of
-the slices and of the closed top ran beside the rest of `make signoff`,
-which took 119 minutes on 15 cores after the closed levels' build (134
-minutes). R19 took 203 minutes for both.
+`runs/signoff.csv`; the release runs compare their figures with it. Each
+release run was started as soon as its record run had ended, with the
+command of `make signoff-release`.
 
-Both closed levels rebuilt byte for byte as in R19. The closed slice is
-R18's; the top is R18's layout up to its ECO stage, whose second round
-(since R19), on the ECO's own extraction, resized the one buffer that left
-four pins of a 600 um net at 1.20 to 1.22 ns of slew; no net of the top is
-over the flow's 1.0 ns limit. The late change is a scripted ECO on the
-closed slice (`make eco-slice`). By sign-off's frozen check it adds 604
-cells, removes 4, resizes 14 and moves 5 (R19: 600, 4, 4 and 2), and keeps
-pins and outline; the ECO'd slice's abstract is R19's byte for byte. The
-top is reassembled on the changed slice's abstract (`make eco-top`).
+**Release 1.1** (commit 3bf8be8, run R20,
+[runs/r20_release.rst](runs/r20_release.rst)) passed the same runs in full,
+with the two faults above in its top. Its closed top was R18's layout up
+to its ECO stage; the late change is a scripted ECO on the closed slice
+(`make eco-slice`), which by sign-off's frozen check adds 604 cells,
+removes 4, resizes 14 and moves 5, and keeps pins and outline. The top is
+reassembled on the changed slice's abstract (`make eco-top`).
 
 **RTL freeze** was set at commit 55c924d. Since then only the top's two
 repairs of commit 96baf75 have changed the RTL; the slice's RTL is the
 frozen one. The late change is a patch in `eco/` that make applies to a
 copy in the build folder, so `make` still rebuilds the closed design.
 
-![tpg_top with the late change, release 1.1 (runs R19 and R20, the same picture)](runs/tpg_top_release.png)
+![tpg_top with the late change, run R25](runs/tpg_top_release.png)
 
-The picture shows the released top: the four slices as blocks, the strip of
+The picture shows the top of R25, reassembled with the late change (the
+closed top's picture is the same): the four slices as blocks, the strip of
 top logic between the two rows and the spine to the south pins.
 
 ## Targets
 
-Figures are sign-off's, from run R20 at commit 3bf8be8, unless a row names
-another source.
+Figures are sign-off's, from run R25 (build at commit 4761840) for the
+top, and from run R20 at commit 3bf8be8 for the slices, whose figures
+R22 and R25 repeated, unless a row names another source. Rows on the top
+with the late change are R20's until R25's run of it ends.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice +0.413 ns setup, +0.063 ns hold; slice with the late change +0.165 ns, +0.050 ns; closed top +0.040 ns, +0.036 ns; top with the late change +0.039 ns, +0.041 ns |
+| Clock, slow corner with OCV and 250 ps uncertainty | 7.485 ns | closed slice +0.413 ns setup, +0.063 ns hold; slice with the late change +0.165 ns, +0.050 ns; closed top +0.314 ns, +0.027 ns (R25); top with the late change +0.039 ns, +0.041 ns (R20's layout) |
 | Throughput | at least 300 crossings per 1,000 cycles | 300 (bench, test=workload) |
 | Latency, last beat of crossing t+1 in to last beat of crossing t out | at most 31 cycles | 26 (bench, test=workload) |
 | Slice size | estimate 16,000 cells, at most 48,000 synthesized | 16,415 synthesized, 15,148 without buffers and ties; 16,670 and 15,437 with the late change |
-| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 16,775 synthesized, 14,614 without buffers and ties |
+| Top's own size | estimate 14,000 cells, at most 42,000 synthesized | 17,100 synthesized, 14,933 without buffers and ties (R25) |
 | Slice utilization, cells and SRAMs over the core | 52% | 52.0% after routing (own outline check), 53.5% with the late change (flow report) |
 | Slice outline | rectangular, near 2:1, frozen | die 1339.68 x 676.62 um, core 1330.08 x 669.06 um, aspect 1.99; the late change keeps outline and pins |
 | Channels between slices without logic | at most 50 um | 39.84 um (own channel check) |
-| Static IR drop | 1.5% per level | slice 0.085%, top 0.184% |
-| Power, workload, typical corner | | slice 19.64 mW (20.54 mW with the late change), top with four slices 109.6 mW (113.3 mW with the late change), an estimate, because sign-off counts each slice with its own run's figure |
+| Static IR drop | 1.5% per level | slice 0.085%, top 0.186% (R25) |
+| Power, workload, typical corner | | slice 19.64 mW (20.54 mW with the late change), top with four slices 108.7 mW (R25; 113.3 mW with the late change in R20), an estimate, because sign-off counts each slice with its own run's figure |
 | Parity check | failing reads zeroed and counted | 522 failing reads injected, counted and zeroed, 52 counts and 27 void bits checked against the model; goals on these figures pass at both levels of the late change |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 80%, slice with the late change 96.7% and 70%, top 86.7% and 85%, top with the late change 90% and 85% |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches at every configuration |
@@ -192,46 +187,40 @@ Other targets:
 
 ## Open items
 
-- The top with the repaired RTL is routed (run R24, 0 violations, 0
-  antenna nets) but its ECO stage did not end, and its final and GDS
-  stages, `make eco-top`, `make signoff` and the release runs of the two
-  tops are not yet run on it. The ECO stage's hold repair (margin 0.04 ns
-  on the extracted routes) changed 173 cells, 159 of them new
-  `sg13g2_buf_1` hold buffers, most at the junction (x = 1200 to 1700 um,
-  y = 600 to 1000 um); its detailed route of the 329 changed nets gave
-  4,929, 1,247, 1,195, 419, 239, 191, 110, 93, 92 and 92 violations, the
-  last passes 32 minutes each, and was stopped. A diagnostic copy of that
-  route put 419 violations after pass 3 at the junction, on the
-  slices' detail returns and the sorter's energies, and 110 after
-  pass 6 in two spots (one at `u_slice0`'s pin corner). The route
-  stage's own hold repair stops at -0.126 ns on the slices' detail returns
-  into the top's gated `return_clk` registers (RSZ-0064), at a margin of
-  0.05 ns (15 buffers) and of 0.1 ns (56 buffers, a trial) alike: those
-  registers take the clock 0.28 ns after the tree's mean. What is left to
-  do is in the tree (the gated return registers against the slices' clock
-  pins), so that the route stage meets hold before the detailed route and
-  the ECO changes few cells.
-  R24's route stage left hold at -0.092 ns (slow) and -0.064 ns (fast) on
-  4 endpoints each, on paths from the slices' detail returns and arrival
-  data into the top's registers: the tree changed with the placement, and
-  the top's registers now take the clock 0.25 ns later on average than in
-  R23. The code lanes' delay port cells did not stay over their pins (the
-  place stage's legalizer moved most of them, 56 um on average), and 54
-  lanes still got a hold buffer at the route stage; the antenna rounds on
-  the global routes do not reach zero (each global route leaves new
-  antenna nets). R24's record lists these.
+- The reassembled top's record run and both tops' release runs of R25 are
+  listed in the sign-off table as they stand.
+- The top's ECO reaches timing through two configured steps, not through
+  the tree stage: the clock tap (`flow/eco_tpg_top.mk`) names a gate and a
+  count of the tree stage's delay buffers, so a new tree needs it derived
+  again, and the tree stage still balances the top's gated branches
+  against the slices' clock pins with chains of delay buffers (slice 0's
+  detail returns 0.28 ns after the tree's mean in R24). The route stage's
+  hold repair stops at -0.126 ns on those returns (RSZ-0064) and leaves them
+  to the ECO. The first ECO sizes its new buffers on unrouted wires, which
+  its rules round and the second ECO then repair (R25: setup -0.491 ns
+  after its route, -0.120 ns after the rules round, +0.119 ns after the
+  second ECO). The top's final database has 6 pins over the flow's 1.0 ns
+  slew limit, at most 1.35 ns, on two nets; sign-off holds Liberty's limit
+  and passes. From R24: the code lanes' delay port cells did not stay
+  over their pins (the place stage's legalizer moved most of them, 56 um
+  on average), 54 lanes got a hold buffer at the route stage, and the
+  antenna rounds on the global routes do not reach zero. R24's and R25's
+  records list these.
+- The top's make builds the slice with the top's `CODE_PORT_CELL` and
+  `CODE_PORT_ROWS` in its environment, so the slice's global placement and
+  placement stamps change between the two makes and those stages run again
+  (under a minute, with identical results).
 - The slice's port budgets (2.0 ns for the top's side of every wide port)
   are derived for registers at the junction, 1.05 mm from the farthest
-  wide pin. In the first placed top of R22 the distribution registers sat
-  at the spine's south end, and the farthest wide pin lay 1.58 mm from its
-  register (`code_data[1]` of `u_slice3`). A 1.58 mm chain takes 1.78 ns
-  from the clock with three `sg13g2_buf_4` (`scripts/budget_wire.tcl`),
-  2.08 ns with the 0.30 ns of skew, over the 2.0 ns budget. The top's own
-  timing and flat timing time these paths in full, but the budget is not
-  what the top's layout gives. `make port-budgets` measures it: on R22's
-  tree stage (estimated wires) the top took up to 2.455 ns at an input
-  (`u_slice2/code_first`, its register 1,412 um away), 6 of 308 input
-  pins over 2.0 ns, and up to 1.931 ns at an output (R23's record).
+  wide pin, and the top's layout does not keep to them. `make
+  port-budgets` on R25's final top (slow corner, extracted wires): inputs
+  worst 2.808 ns (`u_slice0/cfg_copy` from `cfg_copy_reg`, 1,164 um), 4 of
+  308 pins over 2.0 ns (`cfg_copy` of `u_slice0` and `u_slice2`,
+  `u_slice2/cfg_apply` 2.046 ns, `u_slice2/code_data[20]` 2.016 ns);
+  outputs worst 1.717 ns, none over; the farthest register lies 1,738 um
+  from its pin. The top's own timing and flat timing time these paths in
+  full with the slice's models and pass, but the slice's budget is not
+  what the top gives.
 - The late change's new `clk_ring` flops do not all lie within the closed
   slice's range of that clock's latency (0.265 to 0.290 ns at the slow
   corner). After extraction, 22, 16 and 9 of the 27 lie outside it at the
@@ -295,7 +284,9 @@ Other targets:
 - The top's power with the late change is an estimate, because sign-off
   counts each slice with its own run's figure.
 
-See [runs/r23_top_route.rst](runs/r23_top_route.rst) and
+See [runs/r25_top_eco.rst](runs/r25_top_eco.rst),
+[runs/r24_top_route.rst](runs/r24_top_route.rst),
+[runs/r23_top_route.rst](runs/r23_top_route.rst) and
 [runs/r22_top_repair.rst](runs/r22_top_repair.rst) for the repaired top's
 rebuild, [runs/r20_release.rst](runs/r20_release.rst) for the release run of 1.1,
 [runs/r21_trials.rst](runs/r21_trials.rst) for the trials after it,
