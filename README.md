@@ -59,8 +59,9 @@ slow corner, hold +0.036 ns at the fast corner; reassembled: +0.172 ns
 and +0.036 ns), every own script passes (among them the scan shift of
 the late change at both levels and the comparison of the top's hand-off
 models with flat timing), and each of them rejects its faulty copy. The
-release runs (`signoff run --release`) of the slices passed; those of the
-tops and the record run of the reassembled top are listed as they stand.
+release runs (`signoff run --release`) of the slices and of the closed top
+passed; the reassembled top's record and release runs are listed as they
+stand.
 One aim of release 1.1 is still not met, since the slice with the late
 change is R20's: 22, 16 and 9 of the late change's 27 new `clk_ring`
 flops lie outside the closed slice's range of that clock's latency at the
@@ -75,7 +76,7 @@ step after the ECO's route are in the flow as options, not signed off
 | --- | --- | --- |
 | `signoff/tpg_slice.toml` (closed slice) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/tpg_slice_eco.toml` (slice with the late change) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | running |
+| `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `signoff/tpg_top_eco.toml` (top reassembled with the late change) | running | not started |
 | flat timing, closed levels (`make check-flat-timing`, in `make own-checks`) | PASS, 8 of 8 | |
 | flat timing, reassembled top (`make check-flat-timing-eco`) | PASS, 8 of 8 | |
