@@ -14,6 +14,12 @@ SDC ?= flow/sdc/$(LEVEL).sdc
 VIEWS_FROM ?= $(if $(wildcard build/tpg_slice/final.odb),final,place)
 MODES := func shift
 
+# The top's settings that every level's placement stamps list, empty unless
+# the level's settings give them, so that the slice built from the top's make
+# reads them as its own make does
+export CODE_PORT_CELL :=
+export CODE_PORT_ROWS :=
+
 include flow/config.mk
 CONFIG_FILES := flow/config.mk $(LEVEL_CONFIG)
 # Settings of a level's ECO stage alone, in a file of their own that only the

@@ -207,10 +207,6 @@ Other targets:
   on average), 54 lanes got a hold buffer at the route stage, and the
   antenna rounds on the global routes do not reach zero. R24's and R25's
   records list these.
-- The top's make builds the slice with the top's `CODE_PORT_CELL` and
-  `CODE_PORT_ROWS` in its environment, so the slice's global placement and
-  placement stamps change between the two makes and those stages run again
-  (under a minute, with identical results).
 - The slice's port budgets (2.0 ns for the top's side of every wide port)
   are derived for registers at the junction, 1.05 mm from the farthest
   wide pin, and the top's layout does not keep to them. `make
