@@ -63,17 +63,17 @@ tpg_top_eco,bench_parity_counts_checked,52
 tpg_top_eco,bench_parity_failing_reads,522
 tpg_top_eco,bench_parity_zeroed_returns,522
 tpg_top_eco,bench_void_checks,27
-tpg_top_eco,cell_area_um2,384669
+tpg_top_eco,cell_area_um2,388762
 tpg_top_eco,core_area_um2,5.25817e+06
 tpg_top_eco,die_area_um2,5.25817e+06
-tpg_top_eco,excepted_endpoints,5552
+tpg_top_eco,excepted_endpoints,5556
 tpg_top_eco,exceptions,13
-tpg_top_eco,hold_slack_ns,0.040544
+tpg_top_eco,hold_slack_ns,0.031536
 tpg_top_eco,max_delays_ns,7.485
 tpg_top_eco,parity_reads_not_zeroed,0
 tpg_top_eco,period_ns,7.485
-tpg_top_eco,power_mw,113.31
-tpg_top_eco,setup_slack_ns,0.038726
-tpg_top_eco,synth_cells,16775
-tpg_top_eco,timed_endpoints,16860
-tpg_top_eco,wire_length_um,2.29895e+06
+tpg_top_eco,power_mw,112.421
+tpg_top_eco,setup_slack_ns,0.315966
+tpg_top_eco,synth_cells,17100
+tpg_top_eco,timed_endpoints,16863
+tpg_top_eco,wire_length_um,2.42155e+06
