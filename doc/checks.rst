@@ -232,7 +232,8 @@ Results on the routed databases
 -------------------------------
 
 The scripts were last run on ``final.odb`` and ``final.gds`` of both levels
-in the release run R20, inside ``make signoff`` (``make own-checks``). Flat
+in run R25, the sign-off of the repaired top, inside ``make signoff``
+(``make own-checks``). Flat
 timing was also run on the top reassembled with the late change (``make
 check-flat-timing-eco``), and scan shift on the ECO'd slice and that top
 (``make check-scan-eco``).
@@ -243,13 +244,13 @@ Check                            Figure                                         
 outline, ``tpg_slice``           core 1330.08 x 669.06 µm, aspect 1.99, utilization 52.0%    pass
 targets, ``tpg_top``             24 items, chains through slices 0 to 3 and then the top     pass
 scan shift, ``tpg_slice``        chains of 328, 329, 328, 329 and 46 flops                   pass
-scan shift, ``tpg_top``          chains of 1972, 1976, 1972, 1977 and 203 flops              pass
+scan shift, ``tpg_top``          chains of 1972, 1977, 1972, 1977 and 203 flops              pass
 scan shift, ECO'd slice          chains of 343, 344, 343, 343 and 73 flops, as logged        pass
-scan shift, late change top      chains of 2032, 2036, 2032, 2033 and 311 flops              pass
+scan shift, late change top      chains of 2032, 2037, 2032, 2033 and 311 flops              pass
 reset, RTL and netlists          35 controls known over 600 cycles, 134 frames               pass
-flat timing                      ``func`` slow setup +0.072 ns, fast hold +0.041 ns           pass
-flat timing, late change         ``func`` slow setup +0.071 ns, fast hold +0.041 ns           pass
-top models against flat timing   4,146 items at 3 corners, worst -0.0029 ns                  pass
+flat timing                      ``func`` slow setup +0.332 ns, fast hold +0.036 ns           pass
+flat timing, late change         ``func`` slow setup +0.172 ns, fast hold +0.036 ns           pass
+top models against flat timing   4,146 items at 3 corners, worst -0.0022 ns                  pass
 TopMetal2, ``tpg_top``           no gap under 5 µm beside a line wider than 5 µm             pass
 TopMetal2, ``tpg_slice``         no TopMetal2 line wider than 5 µm                           pass
 channels                         north channel 39.84 µm with no cells                        pass
@@ -259,9 +260,9 @@ The top's SDC cuts the scan hops between slices outside shift both ``-to``
 and ``-through`` the slices' ``scan_in`` pins, because flat timing reads
 those pins as hierarchical pins, which end no path. With the ``-to`` cut
 alone, R17c's flat timing failed on the hop into ``u_slice1`` (-0.121 ns).
-Shift mode passes at both corners, hold by 0.041 ns at the fast corner.
+Shift mode passes at both corners, hold by 0.036 ns at the fast corner.
 
-Every fault target ran on R20's databases (``make own-checks-fault``) and
+Every fault target ran on R25's databases (``make own-checks-fault``) and
 rejected its faulty copy with the expected message, and so did
 ``check-scan-eco-fault`` at both levels and ``check-models-fault``. The target check's
 first faulty copy turns a slice to R0. A second faulty copy of the top

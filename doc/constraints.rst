@@ -265,7 +265,8 @@ held at 0 for the functional comparison.
 Checks run
 ----------
 
-The full sign-off of every level passes in release 1.1 (run R20): the
+The full sign-off of every level passes in release 1.1 (run R20) and in
+run R25, the sign-off of the repaired top: the
 closed slice, the closed top, the slice with the late change and the top
 reassembled with it give SIGNOFF PASS in both modes, with ``sdc``,
 ``constrained`` and ``exceptions`` passed and no unconstrained endpoint.

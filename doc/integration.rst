@@ -8,15 +8,16 @@ beats. You receive it as one hard block, ``tpg_top``, which contains four
 placements of the hardened slice ``tpg_slice``. Its function and ports are
 specified in *Tonale-TPG specification* and *Tonale-TPG interface*.
 
-The figures come from run R20, the release run of 1.1 at commit 3bf8be8.
-R20 built both levels from a clean checkout with an empty build folder, and
-the late change with the clock hook-up of commit 3bf8be8 (``make signoff
-THREADS=8``), signed the four configurations off with ``--record`` and
-then with ``signoff run --release``, and wrote the hand-off views from its
-databases of the late change (see Hand-off views). R20 rebuilt the closed
-levels byte for byte as R19 (commit bc6ed07) did; where R19 or R18 repeated
-an earlier run exactly, as for the closed slice and the top's placement,
-pins and routes, figures of that earlier run are still named as such. A figure that rests on the abstract or timing model
+The hand-off views come from run R25, which signed off the top with its
+two RTL repairs (commit 4761840, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` and then ``signoff run --release``) and wrote the
+hand-off views from its databases of the late change (see Hand-off views).
+R25's slice and late change are R20's byte for byte (R20, the release run
+of 1.1 at commit 3bf8be8); its top was synthesized, placed and routed
+again (runs R24 and R25), with the same outline, pins and power straps.
+Figures of the top's timing, insertion delay and power below are R25's;
+figures of the slice, the late change and the top's outline and pins are
+named with the run that made them (R18 to R20), which R25 repeated. A figure that rests on the abstract or timing model
 of a lower level, or on the typical corner alone, is called an estimate
 where it is given.
 
@@ -113,7 +114,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays below are read out of the Liberty files that ``make
-handoff`` wrote from R20's databases of the late change. The slice's are
+handoff`` wrote from R25's databases of the late change. The slice's are
 those of ``tpg_slice_CORNER.lib``, the ECO'd slice's models. The top's are
 those of ``tpg_top_CORNER.lib``, which is written from flat timing of the
 top with its four slices (see Timing models), so they run from the top's
@@ -126,8 +127,8 @@ Clock                Slow (ns)        Typical (ns)     Fast (ns)
 ==================== ================ ================ ================
 slice ``clk``        0.918 to 1.557   0.589 to 0.995   0.405 to 0.692
 slice ``clk_ring``   0.267 to 0.312   0.167 to 0.208   0.112 to 0.148
-top ``clk``          1.660 to 2.644   1.082 to 1.693   0.748 to 1.152
-top ``clk_ring``     1.101 to 1.219   0.709 to 0.783   0.486 to 0.540
+top ``clk``          1.733 to 2.857   1.132 to 1.828   0.784 to 1.250
+top ``clk_ring``     1.103 to 1.316   0.712 to 0.852   0.484 to 0.586
 ==================== ================ ================ ================
 
 The ECO'd slice's insertion delays lie within 0.042 ns of the closed
@@ -144,8 +145,8 @@ applied.
 Balance your clock tree to the top's ``clk`` pin with these figures. The
 setup, hold and clock-to-output arcs of ``tpg_top_CORNER.lib`` count from
 the pin and already contain the insertion delay. The code inputs need 0.97
-to 1.73 ns of hold after the edge at the pin at the slow corner and 0.49 to
-0.77 ns at the fast corner (R19), so the registers that drive ``code_data`` must
+to 1.80 ns of hold after the edge at the pin at the slow corner and 0.53 to
+0.81 ns at the fast corner (R25's models), so the registers that drive ``code_data`` must
 be clocked close to the top's own insertion delay, or their paths need hold
 delay.
 
@@ -356,28 +357,29 @@ flat timing on the databases of R18 and R19. The steepest output table rises by
 error, twice the check's load, and it stays a quarter of the 0.2 ns that
 the faulty copy moves.
 
-In ``make signoff`` of R20 every item of the three models lay within
+In ``make signoff`` of R25 every item of the three models lay within
 0.003 ns of flat timing (``model_check: PASS 4146 items at 3 corners
-within 0.05 ns, outputs at 0.010 pF``), as in R19.
+within 0.05 ns, outputs at 0.010 pF``), as in R19 and R20.
 
 ========= ====== =============== =============== =========================
 Corner    Items  Setup and hold  Clock-tree      Clock-to-output, worst
                  worst           paths, worst
 ========= ====== =============== =============== =========================
-slow      1382   -0.00001 ns     0.00000 ns      -0.00290 ns
-typical   1382   +0.00001 ns     0.00000 ns      -0.00244 ns
-fast      1382   +0.00001 ns     0.00000 ns      -0.00145 ns
+slow      1382   -0.00001 ns     0.00000 ns      -0.00216 ns
+typical   1382   -0.00001 ns     0.00000 ns      -0.00220 ns
+fast      1382   -0.00001 ns     0.00000 ns      -0.00186 ns
 ========= ====== =============== =============== =========================
 
 Each corner has 1086 setup and hold items, 288 clock-to-output items and 8
 clock-tree items, and a difference is the model's figure less the flat one.
-Each flat session took 3.5 min on 4 threads beside the tops' sign-off runs.
+Each flat session took 3.5 min on 4 threads beside the tops' sign-off runs
+(R20).
 
 ``make check-models-fault`` copies the typical model with the rising
 ``max_clock_tree_path`` of ``clk`` 0.2 ns later, and requires the check of
-that corner to fail on exactly that item. In R20 it ended as follows::
+that corner to fail on exactly that item. In R25 it ended as follows::
 
-   model_check: FAIL typ max_tree clk rise model 1.89309 flat 1.69309 diff +0.20000
+   model_check: FAIL typ max_tree clk rise model 2.02782 flat 1.82782 diff +0.20000
    model_check: the faulty copy is rejected as expected
 
 The SDC of each mode is the flow's SDC as the timer reads it once the
@@ -413,9 +415,9 @@ Figure                       Value                         Source
 slice power                  20.54 mW                      R20 sign-off of the slice with
                                                            the late change (closed slice
                                                            19.64 mW)
-top power, slices included   113.3 mW (94 mA at 1.20 V)    R20 sign-off of the top with
+top power, slices included   112.4 mW (94 mA at 1.20 V)    R25 sign-off of the top with
                                                            the late change (closed top
-                                                           109.6 mW)
+                                                           108.7 mW)
 ============================ ============================= ================================
 
 Both figures are estimates. They are taken at the typical corner alone, on
@@ -784,13 +786,14 @@ with ``-path u_sliceN``.
 Status of the views
 -------------------
 
-R20 is the release run of 1.1, and the hand-off views are written from its
-databases with the late change. The release sign-off (``signoff run
---release``) passed all four configurations (SIGNOFF PASS), with 30 checks
-for the closed slice, 31 for the slice with the late change, 31 for the
-closed top and 32 for the top with the late change.
+The hand-off views are written from R25's databases with the late change.
+R25's record sign-off passed all four configurations (SIGNOFF PASS), and
+its release sign-off (``signoff run --release``) the closed slice (30
+checks), the slice with the late change (31) and the closed top (31); the
+README lists the top with the late change. R20, the release run of 1.1,
+passed all four.
 
-The following was run on the hand-off in R20, inside ``make signoff``:
+The following was run on the hand-off in R25, inside ``make signoff``:
 
 * ``make handoff`` from an empty folder. It wrote the 20 views and the
   manifest.
@@ -799,8 +802,8 @@ The following was run on the hand-off in R20, inside ``make signoff``:
 * The scan shift simulation of the late change at both levels, on the
   netlists of the released databases (see Scan).
 
-The following was run on R18's hand-off only, and not repeated in R19 or
-R20:
+The following was run on R18's hand-off only, and not repeated in R19,
+R20 or R25:
 
 * A comparison of the hand-off slice views with the ECO'd slice's own
   files. The GDS, the netlist, the abstract and the slow and typical models
