@@ -134,3 +134,41 @@ Picture
 
 ``make picture LEVEL=tpg_top BUILD_DIR=build/tpg_top`` on the final
 database: ``runs/tpg_top_route.png``.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on this build, at commit
+4761840, took 182 minutes on 15 cores and ended with ``signoff: PASS``.
+Before it, the slice's stages from global placement to its GDS had run
+again at that commit where their stamps had changed, with byte-identical
+databases, GDS and views; inside it, the slice's global placement and
+placement ran once more (the top's settings in the environment, since
+mended by commit 6a36dad), with identical results, and the top's stages
+were already built.
+
+================================= ======================= =====================
+Configuration                     Record run              Release run
+================================= ======================= =====================
+``tpg_slice``                     SIGNOFF PASS, 29 checks SIGNOFF PASS, 30
+``tpg_slice_eco``                 SIGNOFF PASS, 30 checks SIGNOFF PASS, 31
+``tpg_top``                       SIGNOFF PASS, 30 checks SIGNOFF PASS, 31
+``tpg_top_eco``                   SIGNOFF PASS, 31 checks SIGNOFF PASS, 32
+================================= ======================= =====================
+
+Sign-off's figures: closed top setup +0.314 ns, hold +0.027 ns, 17,100
+synthesized cells (14,933 without buffers and ties), 388,762 um2 of cells,
+2.42 m of wire, 108.7 mW, IR drop 0.186% (VSS) and 0.140% (VDD); top with
+the late change setup +0.316 ns, hold +0.032 ns, 112.4 mW; mutants 86.7%
+(26 of 30) and 85% (17 of 20) at both tops. The slices' figures equal
+R20's (``runs/signoff.csv`` unchanged for them).
+
+The rest of ``make signoff``: flat timing of the closed levels 8 of 8
+(``func`` slow setup +0.332 ns, fast hold +0.036 ns) and of the
+reassembled top 8 of 8 (+0.172 ns, +0.036 ns); scan shift of the late
+change at the slice (343, 344, 343, 343 and 73 flops) and at the top (2032,
+2037, 2032, 2033 and 311 flops); ``make handoff``; ``make check-models``,
+4,146 items within 0.05 ns (worst -0.0022 ns at the typical corner);
+``make own-checks``; and each faulty copy rejected. The release runs ran
+with ``signoff run signoff/CONFIG.toml --release -j 4 --out
+build/release/CONFIG``, each started once its record run had ended.

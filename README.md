@@ -60,8 +60,7 @@ the late change at both levels and the comparison of the top's hand-off
 models with flat timing), and each of them rejects its faulty copy. The reassembled top gives SIGNOFF PASS as well, and `make signoff` ended
 with PASS after 182 minutes on 15 cores (with the slices' sign-off beside
 the top's ECO stages, already built). The release runs (`signoff run
---release`) of the slices and of the closed top passed; the reassembled
-top's release run is listed as it stands.
+--release`) of all four configurations passed.
 One aim of release 1.1 is still not met, since the slice with the late
 change is R20's: 22, 16 and 9 of the late change's 27 new `clk_ring`
 flops lie outside the closed slice's range of that clock's latency at the
@@ -77,7 +76,7 @@ step after the ECO's route are in the flow as options, not signed off
 | `signoff/tpg_slice.toml` (closed slice) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/tpg_slice_eco.toml` (slice with the late change) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `signoff/tpg_top.toml` (closed top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | SIGNOFF PASS, 31 checks | running |
+| `signoff/tpg_top_eco.toml` (top reassembled with the late change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
 | flat timing, closed levels (`make check-flat-timing`, in `make own-checks`) | PASS, 8 of 8 | |
 | flat timing, reassembled top (`make check-flat-timing-eco`) | PASS, 8 of 8 | |
 | scan shift of the late change, both levels (`make check-scan-eco`) | PASS, and each faulty copy rejected | |
@@ -187,8 +186,6 @@ Other targets:
 
 ## Open items
 
-- The reassembled top's release run of R25 is listed in the sign-off
-  table as it stands.
 - The top's ECO reaches timing through two configured steps, not through
   the tree stage: the clock tap (`flow/eco_tpg_top.mk`) names a gate and a
   count of the tree stage's delay buffers, so a new tree needs it derived
