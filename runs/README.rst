@@ -53,7 +53,9 @@ R22    1b2e520   tpg_top     cts       +0.019 (1)   0            +0.150 (1) 14 (
 R22    49d4df6   tpg_top     route     not run      not run      not run    22 (5)       204 (6)    not recorded
 R23    09c27d3   tpg_top     route     not run      not run      not run    22 (5)       12 (7)     not recorded
 R24    9fad283   tpg_top     route     +0.222 (2)   0            -0.092 (2) 18 (5)       0          387,960 (8)
-R25    4761840   tpg_top     final     +0.119 (1)   0            +0.028 (1) 18 (5)       0          388,762 (9)
+R25    4761840   tpg_slice   final     +0.413       0            +0.063     0            0          261,294
+R25    4761840   slice ECO   final     +0.165       0            +0.050     0            0          274,110
+R25    4761840   tpg_top     final     +0.314       0            +0.027     18 (5)       0          388,762 (9)
 ====== ========= =========== ========= ============ ============ ========== ============ ========== =================
 
 (1) the flow's own report after extraction, where the run was not signed
@@ -74,8 +76,8 @@ recorded. (8) R24's hold on the global routes
 after repair left 4 endpoints at each corner to the ECO stage; the
 congested cells are those of the last global route after antenna repair;
 the cell area is the route stage's. (9) R24's route, through the ECO
-stage with a clock tap, its rules round and a second ECO stage; hold is the
-fast corner's.
+stage with a clock tap, its rules round and a second ECO stage, signed off
+(the flow's own final report: setup +0.119 ns, hold +0.028 ns).
 
 A commit marked + ran on the working tree after that commit, with RTL or
 settings that later commits took in with changes. Such a run cannot be
